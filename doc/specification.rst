@@ -457,24 +457,27 @@ Block
      - 2 x 85.86
      - the tile's height
    * - spine
-     - 108.0
-     - 84 um message banks, 12 um of standard-cell rows above and below
+     - 123.93
+     - 84 um message banks, 20 um of standard-cell rows above and below
    * - pin bands
      - 2 x 4.05
      - south and north edge pins
    * - core height
-     - 287.82
+     - 303.75
      - sum of the above
    * - die
-     - 734.83 x 289.98
-     - 1.08 um margin, 2.53:1
+     - 734.83 x 305.91
+     - 1.08 um margin, 2.40:1
 
 The south row of tiles stands in R0 and the north row in MX, so that every tile's spine edge faces the spine. Tile t
 is in column t mod 4 from the west and row t / 4, the south row first. Column k of the spine holds message banks k and
 k+4, feature banks k and k+4, and the queues of tiles k and k+4. The macros stand in facing pairs, one in MY and one
 in R0, around a 10 um channel that holds both macros' pins. Each queue sits at the end of its stack nearer to the tile
 it feeds. The coefficient SRAM, the feeder, the control and the ring node sit at the centre of the spine, and the bus
-edge registers in regions in the edge columns, each bit on the M4 track of the tile pin that it feeds.
+edge registers in regions in the edge columns, each bit on the M4 track of the tile pin that it feeds. The input
+registers of the edge stream and of the node-update port stand in regions of the pin bands under their pins, so that
+the setup budget at SS (366 ps for the edge stream, 461 ps for the node-update port, after the input delay, the
+uncertainty and the register's setup time) covers only a short wire and its hold buffers.
 
 The bus ports are on the west and east edges, bits 255:0 level with the south row and 511:256 with the north row. The
 edge stream, ring, clock, reset and test ports are on the south edge near the centre, and the node-update port on the
@@ -483,8 +486,9 @@ M7, and M8 and M9 carry only power.
 
 Every crossbar route between the spine centre and an outer column crosses the macro stack of an inner column, where
 M1 to M4 are blocked. It passes on M6 over the macros, or on M2 and M4 in the standard-cell rows above and below them.
-With 6 um rows, global routing overflowed at the two inner stacks by up to 300 tracks (run M4), so the rows are 12 um,
-which also brings the block to the planned 2.5:1.
+About 2,100 nets cross each inner stack, against about 1,180 M6 tracks over the macros. With 6 um rows, global
+routing overflowed there by up to 300 tracks (run M4), and with 12 um by about 200 (run M5). The rows are 20 um, which
+left 1,337 gcells of overflow after three rip-up passes (run M6), and the block is 2.40:1.
 
 The longest crossbar run is from a bank in one half of the spine to a tile in the other, about 550 um. It has two
 register stages in the spine and one at each end, so one stage carries the whole run. At placement it closed with

@@ -50,6 +50,74 @@ proc cell_places {block} {
   return $places
 }
 
+# Run S6 had 95 scan-enable pins within 15 um behind one BUFx24, fed through 1 kohm of thin
+# wire, and the far pins saw 335 ps against 320 after the full reroute. Repair does not split
+# a net whose driver is already the largest buffer, so a buffer whose SE pins see more than
+# 250 ps gets a clone for every 32 of them, each at the centre of its share.
+proc slow_enable_drivers {limit} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1 && [string match BUFx* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+proc split_crowded_net {block name max_sinks} {
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set shares [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
+  if {$shares < 2} {
+    return 0
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set size [expr {([llength $sorted] + $shares - 1) / $shares}]
+  lassign [$inst getLocation] driver_x driver_y
+  set nearest 0
+  set nearest_distance inf
+  for {set share 0} {$share < $shares} {incr share} {
+    lassign [centre [lrange $sorted [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $share
+      set nearest_distance $distance
+    }
+  }
+  set clones 0
+  for {set share 0} {$share < $shares} {incr share} {
+    if {$share == $nearest} {
+      continue
+    }
+    set group [lrange $sorted [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
+    set clone [odb::dbInst_create $block [$inst getMaster] ${name}_split$share]
+    set net [odb::dbNet_create $block ${name}_split${share}_net]
+    [$clone findITerm A] connect $in_net
+    [$clone findITerm Y] connect $net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    $clone setLocation {*}[centre $group]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  return $clones
+}
+
 # Slew and capacitance are repaired on the extracted wires, hold 8 ps past zero at both
 # corners, since flat timing at the top takes a few ps of the tile's hold, and setup only
 # where it fails.
@@ -57,10 +125,17 @@ set hold_margin 8
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
 set slow_drivers [slow_clock_drivers]
+set slow_enables [slow_enable_drivers 250]
 global_route -start_incremental
 
 # Clock leaves that still see a slow edge on the extracted wires
 lassign [repair_clock_slew $block $slow_drivers] clock_resized clock_cloned
+
+# scan-enable nets near the slew limit
+set enables_split 0
+foreach name $slow_enables {
+  incr enables_split [split_crowded_net $block $name 32]
+}
 
 # The full reroute moves each net's slew by a few percent, so slew and capacitance are
 # repaired with a margin of 10%.
@@ -131,5 +206,5 @@ global_connect
 write_db $build_dir/eco.odb
 
 set lines [concat [list "before the ECO, extracted"] $before [list \
-  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "cells [llength [logic_cells $block]]"]]
+  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "cells [llength [logic_cells $block]]"]]
 write_summary $report_dir/eco.txt $lines

@@ -88,6 +88,7 @@ module mpe_feeder (
   logic [63:0] push_data;
   logic        out_discard;
   logic [2:0]  out_target;
+  logic [3:0]  out_head_next;
 
   // steering
   logic [7:0][8:0] occupancy;
@@ -291,7 +292,27 @@ module mpe_feeder (
   assign out_discard = out_entry[0][67];
   assign out_pop = out_count != 2'd0 && (out_discard || queue_ready[out_target]);
   assign out_fill = out_count - {1'b0, out_pop};
-  assign queue_valid = out_count != 2'd0 && !out_discard ? 8'd1 << out_target : 8'd0;
+
+  // The queue strobes leave a register of their own, decoded from the buffer's next head,
+  // since the outer queues are half the spine away and add their occupancy after it.
+  always_comb begin
+    out_head_next = out_entry[0][67:64];
+    if (out_push && out_fill == 2'd0) begin
+      out_head_next = {push_discard, push_target};
+    end else if (out_pop) begin
+      out_head_next = out_entry[1][67:64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_valid <= 8'd0;
+    end else if (out_fill == 2'd0 && !out_push || out_head_next[3]) begin
+      queue_valid <= 8'd0;
+    end else begin
+      queue_valid <= 8'd1 << out_head_next[2:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (out_push && out_fill == 2'd0) begin

@@ -227,6 +227,34 @@ if {![llength $bus_west] || ![llength $bus_east]} {
 edge_region $block bus_west $west_column $bus_west
 edge_region $block bus_east $east_column $bus_east
 
+# The edge-stream and node-update input registers stand in the pin band beside their pins.
+# Placed with their logic in the spine, one took 150 um of wire and a hold buffer within its
+# 366 ps and missed setup by 54 ps after the tree (run M5).
+proc input_registers {block pattern} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp $pattern [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+set edge_inputs [input_registers $block {^edge_(valid|data)}]
+set node_inputs [input_registers $block {^node_}]
+if {[llength $edge_inputs] < 64 || [llength $node_inputs] < 140} {
+  error "floorplan: [llength $edge_inputs] edge-stream and [llength $node_inputs] node-port input registers"
+}
+lassign $edge_pin_span from to
+edge_region $block edge_inputs [list [expr {$centre_x + $from}] $core_y0 [expr {$centre_x + $to}] $south_y] $edge_inputs
+lassign $node_pin_span from to
+edge_region $block node_inputs [list [expr {$centre_x + $from}] [expr {$core_y1 - $pin_band}] [expr {$centre_x + $to}] $core_y1] $node_inputs
+
 # Bus pins sit on the M4 track of the tile pin they feed: bits 255:0 level with the south
 # row and 511:256 with the north row, in on the west edge and out on the east edge.
 set bus_width [llength [get_ports {bcast_in[*]}]]
@@ -267,6 +295,8 @@ set lines [list \
   "spine_um [format {%.3f %.3f} $spine_y0 $spine_y1]" \
   "tile_channel_um $tile_channel" \
   "edge_column_um $edge_column" \
+  "input_registers_edge [llength $edge_inputs]" \
+  "input_registers_node [llength $node_inputs]" \
 ]
 foreach inst $placed_macros {
   set box [$inst getBBox]

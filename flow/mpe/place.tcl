@@ -64,11 +64,11 @@ set clock_pins [get_ports {clk rst_n ring_clk ring_rst_n}]
 set ring_pins [get_ports {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}]
 set test_pins [get_ports {scan_en test_mode scan_in[*] scan_out[*]}]
 set node_pins [get_ports {node_*}]
-set_io_pin_constraint -pin_names $edge_pins -region [span bottom $centre_x -60 -6]
+set_io_pin_constraint -pin_names $edge_pins -region [span bottom $centre_x {*}$edge_pin_span]
 set_io_pin_constraint -pin_names $clock_pins -region [span bottom $centre_x -6 6]
 set_io_pin_constraint -pin_names $ring_pins -region [span bottom $centre_x 6 40]
 set_io_pin_constraint -pin_names $test_pins -region [span bottom $centre_x 40 60]
-set_io_pin_constraint -pin_names $node_pins -region [span top $centre_x -80 80]
+set_io_pin_constraint -pin_names $node_pins -region [span top $centre_x {*}$node_pin_span]
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layers_south_north
 
 global_placement -skip_initial_place -timing_driven -density $place_density
@@ -91,8 +91,10 @@ foreach group [$block getGroups] {
   }
 }
 
+# Repair buffers on the wires from the pin bands to the spine land over a tile row, up to
+# 43 um from the nearest row, beyond the legalizer's default reach.
 global_connect
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 require_supplies $block

@@ -34,10 +34,14 @@ foreach corner {SS TT FF} {
 set edge_column 12.0
 set tile_channel 10.0
 # The rows above and below the spine's macros carry the routes that cross a macro column
-# on M2 and M4. With 6 um, global routing overflowed by up to 300 tracks at the two
-# columns beside the centre (run M4).
-set spine_band 12.0
+# on M2 and M4, since over the SRAMs only M6 runs west to east. About 2,100 nets cross each
+# inner macro column, against 1,180 M6 tracks over the SRAMs: 6 um overflowed by up to 300
+# tracks (run M4), 12 um by about 200 (run M5).
+set spine_band 20.0
 set pin_band 4.05
+# south and north pin spans, um from the die's centre
+set edge_pin_span {-60 -6}
+set node_pin_span {-80 80}
 set core_margin 1.08
 
 # spine macros
