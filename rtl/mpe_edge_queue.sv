@@ -29,6 +29,8 @@ module mpe_edge_queue (
   logic        out_valid_next;
   logic        write_ready_q;
   logic        read_refused;
+  logic [8:0]  occupancy_up;
+  logic [8:0]  occupancy_down;
 
   // the read of the next cycle is chosen a cycle ahead, so that the feeder sees a registered ready;
   // reads win the port, and at most one beat is read ahead of the tile
@@ -59,9 +61,18 @@ module mpe_edge_queue (
       in_flight <= sram_read;
       out_valid <= out_valid_next;
       write_ready_q <= !sram_read_next && !full_next;
-      occupancy <= occupancy + {8'd0, push} - {8'd0, pop};
+      if (push && !pop) begin
+        occupancy <= occupancy_up;
+      end else if (pop && !push) begin
+        occupancy <= occupancy_down;
+      end
     end
   end
+
+  // The tile's read ready comes late from its pin, so push and pop only select a count
+  // computed ahead of them.
+  assign occupancy_up = occupancy + 9'd1;
+  assign occupancy_down = occupancy - 9'd1;
 
   assign write_ready = write_ready_q;
   assign sram_enable = sram_read | push;

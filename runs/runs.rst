@@ -256,8 +256,41 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0
      - 52,837
      - 8,064
+   * - T10
+     - mpe_tile
+     - 775391c
+     - final, scan-enable split in the ECO
+     - +33.4
+     - 0
+     - +20.7 SS, +7.0 FF
+     - 0
+     - 0
+     - 52,842
+     - 8,065
+   * - S7
+     - mpe_tile
+     - 775391c
+     - sign-off of T10, stale pending row
+     - +33.4
+     - 0
+     - +4.7 FF
+     - 0
+     - 0
+     - 52,842
+     - 8,065
+   * - S8
+     - mpe_tile
+     - 775391c
+     - sign-off of T10, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +4.7 FF
+     - 0
+     - 0
+     - 52,842
+     - 8,065
 
-Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T9, S1
-to S4 and S6), mpe_route.rst (M3 to M5, S5). T4's slack is from global route with estimated parasitics, clocks
+Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1
+to S4 and S6 to S8), mpe_route.rst (M3 to M5, S5). T4's slack is from global route with estimated parasitics, clocks
 propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-off command's own extraction),
 and hold is given at the corner that binds. Tree-stage figures of the top use placement parasitics.

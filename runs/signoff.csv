@@ -6,15 +6,15 @@ mpe_tile,bench_rate1_edges_per_kcycle,283.3
 mpe_tile,bench_rate64_edges_per_kcycle,396.9
 mpe_tile,bench_stream_end_ns,49079.1
 mpe_tile,bench_stream_start_ns,8023.2
-mpe_tile,cell_area_um2,8064.02
+mpe_tile,cell_area_um2,8065.28
 mpe_tile,core_area_um2,14020.4
 mpe_tile,die_area_um2,14567.7
 mpe_tile,excepted_endpoints,0
 mpe_tile,exceptions,2
-mpe_tile,hold_slack_ns,0.004186
+mpe_tile,hold_slack_ns,0.004679
 mpe_tile,period_ns,0.938
-mpe_tile,power_mw,25.9591
-mpe_tile,setup_slack_ns,0.029515
+mpe_tile,power_mw,25.9596
+mpe_tile,setup_slack_ns,0.033382
 mpe_tile,synth_cells,46210
 mpe_tile,timed_endpoints,33444
-mpe_tile,wire_length_um,295710
+mpe_tile,wire_length_um,295787

@@ -246,3 +246,73 @@ same 335.4 ps. Giving the branch's driver the SLVT flavour, tried on the routed 
 since the wire rules it. The ECO repairs slew with 10% of margin, but the reroute that follows moved this net past
 the limit, so the fix is a repair of the scan-enable tree that keeps more margin, or a second ECO round; neither ran
 in this session. S4 and S3, on other reroutes of the same tree, had no slew miss.
+
+Run T10: scan-enable split in the ECO
+-------------------------------------
+
+The slow SE pins of S6 hang from a BUFx24 that repair had put ahead of 95 flops of the flush and fetch units, all
+within 15 um, fed through about 1 kohm of thin wire. The project's timer gave the net's pi model as::
+
+    Pi model C2=8.41 Rpi=1.06 C1=116.25, Ceff=14.22
+
+Repair does not split a net whose driver is already the largest buffer. The ECO stage now finds, before its
+reroute, every buffer whose SE pins see more than 250 ps and gives it a clone for every 32 of them, each at the
+centre of its share. On the routed database of T9 that was three drivers (place4502, place4533, place4547), which took
+seven clones. Only the ECO and the stages after it ran again.
+
+.. list-table:: Run T10 slack (ps)
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - routed, extracted (as T9)
+     - +27.5
+     - +241.7
+     - +18.6
+     - -1.1
+   * - after the ECO and its reroute, extracted
+     - +33.4
+     - +239.6
+     - +20.7
+     - +7.0
+
+Sign-off run S7 on T10 passed every check. Its only failure was the pending row of the old slew miss, which the
+sign-off command reports as a row with nothing under it::
+
+    FAIL  electrical   13 of 14 items passed, 447 s
+            fail pending/*: nothing fails under the pending row mpe_tile:electrical: remove the row
+
+The row was removed, and sign-off run S8 on the same database is the tile's whole run.
+
+``signoff run signoff/mpe_tile.toml --record`` on T10 (S8, 22 minutes at 6 cores, beside the top's routing)::
+
+    SIGNOFF PASS mpe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Sign-off run S8 figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS / TT / FF (ps)
+     - +33.4 / +174.8 / +243.3
+   * - hold slack, SS / TT / FF (ps)
+     - +20.7 / +12.9 / +4.7
+   * - clock arrival at the registers, SS / TT / FF (ps)
+     - 371 / 275 / 222
+   * - clock skew, port skew, worst clock-pin slew at TT
+     - 67 ps, 28 ps, 47.8 ps
+   * - power on the workload (mW)
+     - 26.0 (clock 6.2, leakage 0.16)
+   * - static drop (mV, % of 0.7 V)
+     - 2.04, 0.29
+   * - placed cells, cell area, utilization
+     - 52,842, 8,065 um2, 57.8%
+   * - wire, vias
+     - 296 mm, 547,172
+   * - DRC, LVS, equivalence, crossings, gate-level simulation, electrical
+     - clean
+   * - coverage, mutants
+     - 100% of lines and branches, 93.3% of mutants killed

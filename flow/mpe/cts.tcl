@@ -85,19 +85,21 @@ foreach half {0 1} {
   }
 }
 
-# The registers hang from three roots of their own, one for each bus edge column and one for
-# the rest, each at the middle of its registers, so that each tree covers a compact area
-# and the three can be set to one mean arrival below.
+# The registers hang from roots of their own, one for each bus edge column, one for the input
+# registers in each pin band and one for the rest, each at the middle of its registers, so
+# that each tree covers a compact area and all can be set to one mean arrival below. On the
+# spine's tree, the south pin band's registers came 63 ps before the mean at SS and 34 ps
+# after it at FF behind 150 um of clock wire (run M6).
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set register_roots {}
-foreach {root group_name} {clk_bus_west bus_west clk_bus_east bus_east clk_register_root {}} {
+foreach {root group_name} {clk_bus_west bus_west clk_bus_east bus_east clk_edge_inputs edge_inputs clk_node_inputs node_inputs clk_register_root {}} {
   set sinks {}
   foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getName] in {clk_tile_root clk_bus_west clk_bus_east clk_register_root}} {
+    if {[$inst getName] in {clk_tile_root clk_bus_west clk_bus_east clk_edge_inputs clk_node_inputs clk_register_root}} {
       continue
     }
     set group [$inst getGroup]
@@ -217,7 +219,7 @@ foreach {root net} [concat $register_roots [list clk_tile_root [[[$block findIns
 # The west bus column only takes the bus in and the east column only drives it out, so the
 # west one is set 20 ps early and the east one 20 ps late, which eases the hold of both
 # port paths and stays within the port registers' window around the mean.
-set group_offsets {clk_bus_west -20 clk_bus_east 20 clk_register_root 0 clk_tile_root 0}
+set group_offsets {clk_bus_west -20 clk_bus_east 20 clk_edge_inputs 0 clk_node_inputs 0 clk_register_root 0 clk_tile_root 0}
 proc group_means {groups tile_insertion offsets} {
   set means [dict create]
   dict for {root pins} $groups {
