@@ -155,8 +155,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Hold buffers on the top's routes over the tiles land up to 43 um from the nearest row.
 join_regions $block
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

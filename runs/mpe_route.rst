@@ -118,3 +118,91 @@ mutants. Every check that reads the routed database could not run::
             error run: files.odb: there is no file build/mpe/final.odb
 
 Each is listed in signoff/pending, and the record check waits for a run with ``--record`` on the routed top.
+
+Run M6: wider rows, input registers at the pins
+-----------------------------------------------
+
+The overflow of M4 and M5 lies in the macro band, where only M6 runs west to east. A count of the nets whose pins lie
+on both sides of a cut through the spine gave about 2,100 at each inner macro stack (2,135 at x = 280 um), against
+about 1,180 M6 tracks over the 84 um of SRAMs. Run M6 widened the cell rows above and below the macros from 12 to
+20 um (die 734.83 x 305.91 um, 2.40:1). A trial global route of its scan database, without the clock tree and
+outside the flow, ended with::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4             2320429        687063           29.61%             1 /  0 /  2
+    M6             3433330        962097           28.02%             1 /  0 / 23
+    Total         17708474       3482353           19.66%             2 /  0 / 25
+
+after ten rip-up passes (eight minutes at four threads), against 84,340 before rip-up in M5.
+
+M6 also moved the edge-stream and node-port input registers into regions of the pin bands under their pins, since in
+M5 such a register stood in the spine behind 150 um of wire and a hold buffer that drove it::
+
+     1   17.1  402.9  245.2 1516.4 ^ hold42997/Y (HB4xp67_ASAP7_75t_R)
+                             -53.8   slack (VIOLATED)
+
+On the spine's tree those registers then came 63 ps before the mean at SS and 34 ps after it at FF, behind 150 um of
+clock wire, so they failed setup (-24.1 ps) and hold (-18.0 ps at FF). They now hang from two roots of their own in
+the balance loop. Two RTL changes took paths off the boundary: the feeder's queue strobes leave a register (the
+decode of its output buffer had stood ahead of 270 um of wire into the outer queues' occupancy counters, -30.2 ps at
+placement), and the queues' occupancy counters select between counts computed from the register, since the tile's
+read ready reaches them late (708 ps inside the tile's view at SS, -31.5 ps after the tree).
+
+.. list-table:: Run M6 after the tree (placement parasitics)
+   :header-rows: 1
+
+   * - figure
+     - M5
+     - M6
+   * - setup WNS / TNS at SS (ps)
+     - -53.8 / -400.6
+     - -12.2 / -12.2
+   * - hold WNS at SS / FF (ps)
+     - +7.2 / +3.3
+     - +8.8 / +3.5
+   * - register arrival at SS, min / mean / max (ps)
+     - 631 / 752 / 808
+     - 664 / 800 / 858
+   * - register arrival at FF, min / mean / max (ps)
+     - 408 / 487 / 541
+     - 432 / 517 / 588
+   * - clock buffers, hold buffers
+     - 825, 2,881
+     - 842, 2,713
+
+The flow's global route of the tree database, with its layer adjustments, ended clean after 35 minutes of rip-up
+passes at eight threads::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1592450        548135           34.42%             0 /  0 /  0
+    M4             2320429        705292           30.39%             0 /  0 /  0
+    M6             3433330        963988           28.08%             0 /  0 /  0
+    Total         17708566       3592449           20.29%             0 /  0 /  0
+
+Without a repair after it, the route stage's global routing left the top at -406.0 ps at SS (TNS -132,677 ps), hold
+-40.0 ps at SS and -75.6 ps at FF. The worst path runs from the feeder's queue strobe register through an inverter
+that the routes over the tiles left with 58.8 fF::
+
+     1   58.8  770.1  195.2 1121.2 ^ u_feeder._2562_/Y (INVx1_ASAP7_75t_L)
+     3   11.9   98.9  381.0 1502.2 ^ place37968/Y (BUFx2_ASAP7_75t_L)
+                            -373.7   slack (VIOLATED)
+
+The stage's repair within the global routes had run for 20 minutes on the first nets when it was stopped: each
+repeater made the router count the overflow of every gcell again::
+
+    #1  grt::FastRouteCore::getOverflow3D()
+    #4  grt::GlobalRouter::updateDirtyRoutes(bool)
+    #5  est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+    #6  rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+
+On a die above 50,000 um2 the route stage now leaves that repair to the ECO on the extracted wires and starts
+detailed routing from a clean global route. The tile (14,568 um2) keeps it, and its rebuild on the changed stage gave
+the same DEF, netlist, LEF and Liberty as run T10. The detailed routing of M6 ended its first pass with 23,285
+violations and was at 8 in its stubborn-tile passes when this record was written.
+
+The detailed routing ended after 81 minutes at eight threads with 8 violations, one at each stacked pair of 256x64
+SRAMs, all of one kind::
+
+    violation type: Metal Spacing
+        srcs: inst:g_feature\[3\].u_sram.u_macro net:g_feature\[7\].u_sram.read_data[0]
+        bbox = (653.6060, 152.9760) - (653.6300, 153.0240) on Layer M4

@@ -289,8 +289,19 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0
      - 52,842
      - 8,065
+   * - M6
+     - mpe
+     - 6959838, tile views of T10
+     - global route (tree: -12.2 ps SS, +3.5 ps FF)
+     - -406.0
+     - -132,677
+     - -75.6 FF
+     - 0
+     - not routed
+     - 45,948 (placed)
+     - 7,425 (tree)
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1
-to S4 and S6 to S8), mpe_route.rst (M3 to M5, S5). T4's slack is from global route with estimated parasitics, clocks
+to S4 and S6 to S8), mpe_route.rst (M3 to M6, S5). T4's slack is from global route with estimated parasitics, clocks
 propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-off command's own extraction),
 and hold is given at the corner that binds. Tree-stage figures of the top use placement parasitics.

@@ -12,61 +12,57 @@ and all 25 SRAM macros.
 
 ![mpe placed, run M5: the spine's units coloured, tiles in pink](runs/mpe_place_m5.png)
 
-The design is not signed off. The tile is routed, filled and streamed to GDS, and a whole `signoff run` of it (sign-
-off run S6) passes every check but one: 38 scan-enable pins reach 335 ps of slew at FF, against 320. The top is
-placed, scan-stitched and has its clock tree, but its global routing overflows at the spine's two inner macro stacks,
-so it has no routed database, no GDS and no whole sign-off run with a layout.
+The design is not signed off as a whole. The tile is signed off: a whole `signoff run` of it (sign-off run S8, on
+run T10) ends in SIGNOFF PASS. The top is placed, scan-stitched and has its clock tree, and its global routing ends
+with no overflow (run M6). Its detailed routing was still running when these figures were taken, so the top has no
+routed database, GDS or whole sign-off run with a layout yet.
 
 ## Targets and results
 
-Figures are from commit 8abf669 and the runs named in runs/runs.rst.
+Figures are from commit 6959838 and the runs named in runs/runs.rst. The tile's rebuild on that commit gave the
+same DEF, netlist, LEF and Liberty as run T10, byte for byte.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +29.5 ps at SS, hold +4.2 ps at FF, both modes | sign-off run S6 |
-| compute clock, top | 938 ps | after the tree, setup -53.8 ps at SS, hold +3.3 ps at FF, placement parasitics | run M5 |
-| routing, top | no overflow | 84,340 gcell overflow before rip-up, at the inner macro stacks | run M5, open |
+| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +33.4 ps at SS, hold +4.7 ps at FF, both modes | sign-off run S8 |
+| compute clock, top | 938 ps | after the tree, setup -12.2 ps at SS, hold +3.5 ps at FF, placement parasitics | run M6 |
+| routing, top | no overflow | 0 after global routing | run M6 |
 | throughput | at least 400 edges per 1000 cycles on the workload | 410.7 | bench `test=workload` |
 | throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.3 (one edge a group) | bench; DR-2, DR-19 open |
-| bit-exact messages | every word against the model | all bench runs pass, RTL and tile netlist | sign-off runs S5, S6 |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.3% | sign-off runs S5, S6 |
+| bit-exact messages | every word against the model | all bench runs pass, RTL and tile netlist | sign-off runs S5, S8 |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off run S8, `signoff run --only coverage` on the top at commit 6959838 |
 | reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` |
-| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains (4,060 and 4,061 flops) and 17 top chains pass the shift simulation | `make scan-sim-mpe_tile scan-sim-mpe` |
-| tile utilization | 58% | 57.8% routed | `make check-targets` |
-| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` |
-| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top not run | sign-off run S6 |
-| SLVT share | at most 25% of cells per level | tile 18.8%, top 4.6% (tree) | `make check-targets` |
-| power | no target | tile 26.0 mW on the workload | sign-off run S6 |
+| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains (run M6) pass the shift simulation | `make scan-sim-mpe_tile scan-sim-mpe` |
+| tile utilization | 58% | 57.8% routed | sign-off run S8 |
+| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (run M6, tree) |
+| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (run M6, tree) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top not run | sign-off run S8 |
+| SLVT share | at most 25% of cells per level | tile 18.8%, top 4.5% (tree) | `make check-targets` (runs T10, M6) |
+| power | no target | tile 26.0 mW on the workload | sign-off run S8 |
 | flat timing | both levels, every corner and mode | not run: the top has no routed netlist | open |
-| cells | tile about 27,000, top about 18,000 | tile 52,837 placed (46,210 synthesized), top 47,644 after the tree (31,831 synthesized) | runs T9, M5 |
+| cells | tile about 27,000, top about 18,000 | tile 52,842 placed (46,210 synthesized), top 45,948 placed | runs T10, M6 |
 
 ## Closed and open
 
 Closed: the specification (doc/specification.rst, doc/interface.rst) and its review table (doc/design_review.rst); the
 bit-exact reference model and the bench's cases; the full-size RTL of both levels; the self-checking testbench, its
 mutants and its coverage, which CI runs; the four-state reset simulation; constraints by mode for both levels; scan
-stitching and the shift simulation of both levels; the tile from synthesis to GDS and its views (LEF and Liberty at
-SS, TT and FF); the tile's timing, clock tree, power grid, IR drop, DRC, LVS, equivalence and gate-level simulation,
-all passed in sign-off run S6.
+stitching and the shift simulation of both levels; the tile from synthesis to GDS, its views (LEF and Liberty at SS,
+TT and FF) and its whole sign-off run S8; the top's global routing.
 
 Open, each in signoff/pending with its figure:
 
-- The top's routing. Every route between the spine centre and an outer column crosses an inner macro stack, where
-  only M6 runs horizontally over the SRAMs. Wider cell rows beside the macros (6 to 12 um, run M5) cut the overflow
-  before rip-up from 146,391 to 84,340. The router's rip-up passes take two to five minutes each, and after more than
-  two hours they had not ended. The next step is to spread the crossing routes over the tile rows on M6, or to
-  move part of each crossbar to its column, which would be an RTL change.
-- Everything of the top that needs its routed database: timing with extracted parasitics, port skew (its registers
-  spread over 177 ps after the tree), the power grid, IR drop, DRC, LVS, gate-level simulation and equivalence, and
-  flat timing of both levels.
-- The tile's scan-enable slew: one branch in the flush unit ends at 335 ps at FF after the ECO's reroute (sign-off run
-  S6).
+- The top's detailed routing, ECO, GDS and views, and with them everything that needs its routed database: timing
+  with extracted parasitics, port skew, the power grid, IR drop, DRC, LVS, gate-level simulation, equivalence and
+  flat timing of both levels. At global routing, before any repair, the top stood at -406 ps at SS, mostly weak
+  drivers on long routes over the tiles. Repair within the global routes does not finish on the top's die (each
+  repeater makes the router recount every gcell), so the ECO on the extracted wires repairs it.
 - The engine misses 400 edges per 1000 cycles on batches of very small or of 128-edge groups (DR-2, DR-19).
 
-RTL freeze is not declared: the top's routing may need the crossbars restructured. The tile's RTL has not changed
-since commit e618939, and its final figures are 46,210 synthesized cells, 52,837 placed cells, 8,064 um2 of cells and
-a die of 169.67 x 85.86 um. The top stands at 31,831 synthesized cells and a die of 734.83 x 289.98 um.
+RTL freeze is not declared: two RTL changes for the top's timing landed in this pass (the feeder's queue strobes from
+a register, the queues' occupancy counters), and the routed top may call for more. The tile's RTL has not changed
+since commit e618939, and its final figures are 46,210 synthesized cells, 52,842 placed cells, 8,065 um2 of cells and
+a die of 169.67 x 85.86 um. The top stands at 45,948 placed cells and a die of 734.83 x 305.91 um.
 
 ## Using it
 
