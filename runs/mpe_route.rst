@@ -206,3 +206,22 @@ SRAMs, all of one kind::
     violation type: Metal Spacing
         srcs: inst:g_feature\[3\].u_sram.u_macro net:g_feature\[7\].u_sram.read_data[0]
         bbox = (653.6060, 152.9760) - (653.6300, 153.0240) on Layer M4
+
+The ECO stage first stopped on two hold buffers over the tiles that the legalizer's default reach could not bring to
+a row (DPL-0036 on hold52389 and hold51864). With the wider reach, its repair on the extracted wires of M6 ran as
+follows (slack on the SPEF of the routed database, new nets without wires)::
+
+    [INFO RSZ-0034] Found 2049 slew violations.
+    [INFO RSZ-0038] Inserted 2107 buffers in 2032 nets.
+           0* |  ... | -195.415 |    -8208.6 |   -46044.3 |    710 | u_node_port.node_rsp_rdata\[81\]_reg/D
+        final |  ... |    0.012 |        0.0 |        0.0 |      0 | u_bcast_west.bus_out\[319\]_reg/D
+            0 |       0 |       0 |            0 |    +0.0% | -94.316 | -16979.832 | u_gather.response_data[676]_reg/SI
+        final |       0 |       9 |            0 |    +0.1% | -42.427 | -45.325 | u_node_port.node_rsp_rdata[10]_reg/D
+
+Setup repair took 407 resizes, 291 of them Vt swaps. Hold repair left -42.4 ps at the node-port response registers.
+The incremental global route that follows the repair was still in its rip-up passes (maze routing of the 2,032
+changed nets) 40 minutes later, when the session's records were written, so the ECO's reroute, the top's GDS and
+its whole sign-off run had not run.
+
+runs/mpe_route_m6.png is the routed database of M6 (flow/mpe/image.tcl with IMAGE_SOURCE=route), with the clock nets
+drawn.

@@ -10,23 +10,23 @@ and all 25 SRAM macros.
 
 ![mpe_tile routed, run T9: cells coloured by lane, clock nets drawn](runs/mpe_tile_route.png)
 
-![mpe placed, run M5: the spine's units coloured, tiles in pink](runs/mpe_place_m5.png)
+![mpe routed, run M6: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m6.png)
 
 The design is not signed off as a whole. The tile is signed off: a whole `signoff run` of it (sign-off run S8, on
-run T10) ends in SIGNOFF PASS. The top is placed, scan-stitched and has its clock tree, and its global routing ends
-with no overflow (run M6). Its detailed routing was still running when these figures were taken, so the top has no
-routed database, GDS or whole sign-off run with a layout yet.
+run T10) ends in SIGNOFF PASS. The top is placed, scan-stitched, has its clock tree and is routed (run M6): global
+routing ends with no overflow and detailed routing with 8 spacing violations. Its ECO on the extracted wires was
+still rerouting when these figures were taken, so the top has no final database, GDS or whole sign-off run yet.
 
 ## Targets and results
 
-Figures are from commit 6959838 and the runs named in runs/runs.rst. The tile's rebuild on that commit gave the
+Figures are from commit 07c39cc and the runs named in runs/runs.rst. The tile's rebuild on that commit gave the
 same DEF, netlist, LEF and Liberty as run T10, byte for byte.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +33.4 ps at SS, hold +4.7 ps at FF, both modes | sign-off run S8 |
 | compute clock, top | 938 ps | after the tree, setup -12.2 ps at SS, hold +3.5 ps at FF, placement parasitics | run M6 |
-| routing, top | no overflow | 0 after global routing | run M6 |
+| routing, top | no overflow, no DRC | 0 overflow after global routing, 8 router violations after detailed routing | run M6 |
 | throughput | at least 400 edges per 1000 cycles on the workload | 410.7 | bench `test=workload` |
 | throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.3 (one edge a group) | bench; DR-2, DR-19 open |
 | bit-exact messages | every word against the model | all bench runs pass, RTL and tile netlist | sign-off runs S5, S8 |
@@ -52,11 +52,13 @@ TT and FF) and its whole sign-off run S8; the top's global routing.
 
 Open, each in signoff/pending with its figure:
 
-- The top's detailed routing, ECO, GDS and views, and with them everything that needs its routed database: timing
-  with extracted parasitics, port skew, the power grid, IR drop, DRC, LVS, gate-level simulation, equivalence and
-  flat timing of both levels. At global routing, before any repair, the top stood at -406 ps at SS, mostly weak
-  drivers on long routes over the tiles. Repair within the global routes does not finish on the top's die (each
-  repeater makes the router recount every gcell), so the ECO on the extracted wires repairs it.
+- The top's ECO, GDS and views, and with them everything that needs its final database: timing with extracted
+  parasitics, port skew, the power grid, IR drop, DRC, LVS, gate-level simulation, equivalence and flat timing of
+  both levels. The routed top stood at -195 ps of setup and -94 ps of hold on its extracted wires. Repair within the
+  global routes does not finish on the top's die (each repeater makes the router recount every gcell), so the ECO
+  repairs it: its repair reached +0.012 ps of setup and -42.4 ps of hold, and its incremental global route had not
+  ended after 40 minutes.
+- Detailed routing of the top left 8 M4 spacing violations, one at each stacked pair of 256x64 SRAMs.
 - The engine misses 400 edges per 1000 cycles on batches of very small or of 128-edge groups (DR-2, DR-19).
 
 RTL freeze is not declared: two RTL changes for the top's timing landed in this pass (the feeder's queue strobes from
