@@ -44,8 +44,8 @@ A row whose test has not yet run says so.
      - wording
      - The kit's LEF and Liberty are used; the project writes the simulation model of all three macros (the kit's
        fakeram models OR a write into the old word).
-     - sign-off check ``macros`` (LEF, Liberty and model pins agree); not run, since the top has no routed database
-       (run M5).
+     - sign-off check ``macros`` (LEF, Liberty and model pins agree); not run, since the top has no final database
+       (run M6 is routed, its ECO had not ended).
    * - DR-5
      - A reset on one side of the ring crossing, in mid-access, leaves a request raised that executes after the
        release, or leaves request and acknowledge one access apart.
@@ -138,8 +138,8 @@ A row whose test has not yet run says so.
      - serious
      - The top's static drop run applies each tile's power from its own run on the workload (the sign-off default
        for a hardened block), spread over its M5 pins.
-     - top sign-off run ``ir``; not run, since the top has no routed database (run M5). The tile's own drop is 0.29%
-       (sign-off run S3).
+     - top sign-off run ``ir``; not run, since the top has no final database (run M6 is routed, its ECO had not
+       ended). The tile's own drop is 0.29% (sign-off run S8).
    * - DR-19
      - Found by the bench: with one-edge groups the engine retires 283 edges per 1000 cycles. The flush writes a
        group's four words one after another through the scatter crossbar, about 27 cycles a group, more than the 19

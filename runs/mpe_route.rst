@@ -220,8 +220,10 @@ follows (slack on the SPEF of the routed database, new nets without wires)::
 
 Setup repair took 407 resizes, 291 of them Vt swaps. Hold repair left -42.4 ps at the node-port response registers.
 The incremental global route that follows the repair was still in its rip-up passes (maze routing of the 2,032
-changed nets) 40 minutes later, when the session's records were written, so the ECO's reroute, the top's GDS and
-its whole sign-off run had not run.
+changed nets) 52 minutes later. It was stopped so that CI could run on the committed state before the session ended,
+so the ECO's reroute, the top's GDS and its whole sign-off run did not run. Most of the 2,107 buffers mend weak
+drivers on routes that the placement estimate took as short, so repairing slew on the global routes' own lengths
+before detailed routing, without the per-repeater recount, should leave the ECO a small change.
 
 runs/mpe_route_m6.png is the routed database of M6 (flow/mpe/image.tcl with IMAGE_SOURCE=route), with the clock nets
 drawn.

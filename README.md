@@ -15,7 +15,7 @@ and all 25 SRAM macros.
 The design is not signed off as a whole. The tile is signed off: a whole `signoff run` of it (sign-off run S8, on
 run T10) ends in SIGNOFF PASS. The top is placed, scan-stitched, has its clock tree and is routed (run M6): global
 routing ends with no overflow and detailed routing with 8 spacing violations. Its ECO on the extracted wires was
-still rerouting when these figures were taken, so the top has no final database, GDS or whole sign-off run yet.
+stopped in its incremental global route, so the top has no final database, GDS or whole sign-off run yet.
 
 ## Targets and results
 
@@ -56,8 +56,8 @@ Open, each in signoff/pending with its figure:
   parasitics, port skew, the power grid, IR drop, DRC, LVS, gate-level simulation, equivalence and flat timing of
   both levels. The routed top stood at -195 ps of setup and -94 ps of hold on its extracted wires. Repair within the
   global routes does not finish on the top's die (each repeater makes the router recount every gcell), so the ECO
-  repairs it: its repair reached +0.012 ps of setup and -42.4 ps of hold, and its incremental global route had not
-  ended after 40 minutes.
+  repairs it: its repair reached +0.012 ps of setup and -42.4 ps of hold, and its incremental global route was
+  stopped after 52 minutes of rip-up passes.
 - Detailed routing of the top left 8 M4 spacing violations, one at each stacked pair of 256x64 SRAMs.
 - The engine misses 400 edges per 1000 cycles on batches of very small or of 128-edge groups (DR-2, DR-19).
 
