@@ -126,7 +126,17 @@ set pins_before [net_pins $block]
 set places_before [cell_places $block]
 set slow_drivers [slow_clock_drivers]
 set slow_enables [slow_enable_drivers 250]
-global_route -start_incremental
+
+# The router's incremental mode reroutes the changed nets within the standing global routes.
+# On the top's die (225,000 um2) that mode stayed in rip-up for over 52 minutes after the
+# 2,107 buffers of run M6's repair, so above 50,000 um2 the repair is timed on the extracted
+# wires alone (a new net is timed without its wire until it is routed) and the whole die is
+# routed again from a new global route.
+set die [$block getDieArea]
+set reroute_all [expr {[microns $block [$die dx]] * [microns $block [$die dy]] >= 50000}]
+if {!$reroute_all} {
+  global_route -start_incremental
+}
 
 # Clock leaves that still see a slow edge on the extracted wires
 lassign [repair_clock_slew $block $slow_drivers] clock_resized clock_cloned
@@ -172,40 +182,90 @@ dict for {name place} $places_after {
     dict set moved $name 1
   }
 }
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
+# A net that bears the name of an instance (the top's clock roots and delay buffers, made by
+# insert_buffer with one name for both) gives SPEF nodes such as clk_tile_root:65, which the
+# reader takes for a pin of that instance and drops (STA-1652): 37 clock nets of run M6 bear
+# an instance's name, and the first 1,000 warnings on its route.spef name 36 of them. Such a
+# net takes the suffix _net before it is routed.
+proc rename_clashing_nets {block} {
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      if {[$block findNet ${name}_net] ne "NULL"} {
+        error "eco: ${name}_net exists"
       }
+      $net rename ${name}_net
+      incr renamed
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+  return $renamed
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+set nets_renamed [rename_clashing_nets $block]
 
-# Routing only the changed nets stopped on a pin without an access point on a net that it had
-# not touched (DRT-1231), so every signal net is routed again along the new guides. Where the
-# repair changed nothing, the routed wires stand.
-if {$rerouted > 0 || [dict size $moved] > 0} {
+proc destroy_signal_wires {block} {
+  set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
+  return $count
+}
+set rerouted 0
+set eco_global {}
+if {$reroute_all} {
+  set rerouted [destroy_signal_wires $block]
+  # the router writes its congestion report only where gcells overflow, one marker each
+  set congestion_report $report_dir/eco_congestion.rpt
+  file delete $congestion_report
+  set start [clock seconds]
+  global_route -allow_congestion -congestion_report_file $congestion_report
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set overflow [regexp -all -line {^\s*violation type:} [file_text $congestion_report]]
+  }
+  estimate_parasitics -global_routing
+  set eco_global [concat [list "global route of the whole die, [expr {[clock seconds] - $start}] s" \
+    "overflow_gcells $overflow"] [slack_lines {SS FF}]]
+  if {$overflow ne "0"} {
+    write_summary $report_dir/eco.txt [concat [list "before the ECO, extracted"] $before $eco_global]
+    puts "eco: overflow $overflow after the new global route; no detailed route"
+    exit 1
+  }
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+} else {
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+  # Routing only the changed nets stopped on a pin without an access point on a net that it
+  # had not touched (DRT-1231), so every signal net is routed again along the new guides.
+  # Where the repair changed nothing, the routed wires stand.
+  if {$rerouted > 0 || [dict size $moved] > 0} {
+    destroy_signal_wires $block
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  }
 }
 global_connect
 
 write_db $build_dir/eco.odb
 
-set lines [concat [list "before the ECO, extracted"] $before [list \
-  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "cells [llength [logic_cells $block]]"]]
+set lines [concat [list "before the ECO, extracted"] $before $eco_global [list \
+  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"]]
 write_summary $report_dir/eco.txt $lines
