@@ -16,7 +16,8 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": ["+test=workload", "+test=fullscale", "+test=long511", "+test=groups128", "+test=groups64",
-                 "+test=errors", "+test=compute_reset_sweep", "+test=ring_reset_sweep", "+test=layer_reset", "+test=stalls +seed=1"]
+                 "+test=errors", "+test=after_errors", "+test=compute_reset_sweep", "+test=ring_reset_sweep",
+                 "+test=layer_reset", "+test=stalls +seed=1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mpe_model.py",

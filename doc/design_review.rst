@@ -75,7 +75,8 @@ A row whose test has not yet run says so.
      - minor
      - A layer ends normally only at the count on an edge with the last bit. A count inside a group closes the group
        and sets ``err_count``; an abort ends a short stream with ``err_abort``; tiles clear receiver state at start.
-     - run ``test=errors`` (cases count_minus1, count_plus5, mid_group, each followed by a clean layer).
+     - run ``test=errors`` (cases count_minus1, count_plus5, mid_group, each followed by a clean layer); run
+       ``test=after_errors`` (the workload's rate after case count_minus1, which shows a queue count left wrong).
    * - DR-9
      - A compute reset cleared the position-bus registers and broke the bus of the engines east of this one.
      - minor

@@ -515,8 +515,10 @@ verification as it stands:
   broadcast (the broadcast's own order overwrites it), a bus bit inverted in every tile (four tiles a row invert it an
   even number of times), a changed round-robin pointer in the scatter crossbar (the arbitration order is free), two
   flush and intake idle terms that only change the rate, an extra feature read after a tile's last edge, the reset
-  value of the geometry unit's step counter (reloaded before use), and a start that does not wait for node-update
-  reads in flight (no read can be overwritten, so only the start's latency changes).
+  value of the geometry unit's step counter (reloaded before use), a flush that copies the closing receiver in every
+  cycle rather than only at a close (the sequencer keeps that receiver unchanged while a close waits), and a start
+  that does not wait for node-update reads in flight (no read can be overwritten, so only the start's latency
+  changes).
 - The error-case runs read only the words of atoms below the atom count, except for the zero-edge layer, which reads
   all 2,048.
 - A ring access cut by a ring reset may get no answer or one; the bench accepts either.

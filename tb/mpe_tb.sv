@@ -994,10 +994,9 @@ module mpe_tb;
   endfunction
 
   // tests
-  task automatic test_workload();
+  task automatic run_workload(input string figure_name, output real first_time);
     longint edges;
     longint cycles;
-    real first_time;
     real figure;
     edges = 0;
     cycles = 0;
@@ -1016,11 +1015,29 @@ module mpe_tb;
     end
     figure = rate(edges, cycles);
     $display("workload: %0d edges in %0d cycles", edges, cycles);
-    $display("FIGURE edges_per_kcycle %.1f", figure);
-    $display("FIGURE stream_start_ns %.1f", first_time);
-    $display("FIGURE stream_end_ns %.1f", layer_end_time);
+    $display("FIGURE %s %.1f", figure_name, figure);
     if (figure < 400.0)
       fail($sformatf("throughput %.1f edges per thousand cycles is below the goal of 400", figure));
+  endtask
+
+  task automatic test_workload();
+    real first_time;
+    run_workload("edges_per_kcycle", first_time);
+    $display("FIGURE stream_start_ns %.1f", first_time);
+    $display("FIGURE stream_end_ns %.1f", layer_end_time);
+  endtask
+
+  // A failed batch leaves every queue empty, so the workload after it must still meet the goal. A tile that the
+  // steering no longer chooses costs an eighth of the rate and no message, so only the rate shows it.
+  task automatic test_after_errors();
+    longint edges;
+    longint cycles;
+    real first_time;
+    node_gap_percent = 5;
+    node_stall_percent = 5;
+    reads_across_start = 1'b1;
+    run_case("count_minus1", 1'b0, edges, cycles);
+    run_workload("after_errors_edges_per_kcycle", first_time);
   endtask
 
   task automatic test_case(input string name, input string figure_name);
@@ -1656,6 +1673,7 @@ module mpe_tb;
 
     case (test_name)
       "workload": watchdog_us = 130.0;
+      "after_errors": watchdog_us = 160.0;
       "errors":  watchdog_us = 250.0;
       default:   watchdog_us = 100.0;
     endcase
@@ -1680,6 +1698,7 @@ module mpe_tb;
       "groups128":           test_case("groups128", "rate128_edges_per_kcycle");
       "groups64":            test_case("groups64", "rate64_edges_per_kcycle");
       "errors":              test_errors();
+      "after_errors":        test_after_errors();
       "compute_reset_sweep": test_compute_reset_sweep();
       "ring_reset_sweep":    test_ring_reset_sweep();
       "layer_reset":         test_layer_reset();
