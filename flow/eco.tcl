@@ -18,10 +18,25 @@ set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports $test_controls]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router's incremental mode reroutes the changed nets within the standing global routes.
+# On the top's die (225,000 um2) that mode stayed in rip-up for over 52 minutes after the
+# 2,107 buffers of run M6's repair, so above 50,000 um2 the whole die is routed again from a
+# new global route after the repair.
+set die [$block getDieArea]
+set reroute_all [expr {[microns $block [$die dx]] * [microns $block [$die dy]] >= 50000}]
+
+# The kit's hold buffers do the work of three plain buffers in hold repair. Run M7 showed that
+# repair_design takes them for long wires too when it times a new net without its wire: its
+# worst path after the reroute ran through three HB1xp67 at 640 to 810 ps of slew. On the
+# whole-die path they are freed only for hold repair, and the repair's new nets carry wires
+# estimated from their placement, while every other net keeps its extracted wire.
+if {!$reroute_all} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 }
 
 # wires of the routed database, extracted in a session of their own
@@ -127,13 +142,6 @@ set places_before [cell_places $block]
 set slow_drivers [slow_clock_drivers]
 set slow_enables [slow_enable_drivers 250]
 
-# The router's incremental mode reroutes the changed nets within the standing global routes.
-# On the top's die (225,000 um2) that mode stayed in rip-up for over 52 minutes after the
-# 2,107 buffers of run M6's repair, so above 50,000 um2 the repair is timed on the extracted
-# wires alone (a new net is timed without its wire until it is routed) and the whole die is
-# routed again from a new global route.
-set die [$block getDieArea]
-set reroute_all [expr {[microns $block [$die dx]] * [microns $block [$die dy]] >= 50000}]
 if {!$reroute_all} {
   global_route -start_incremental
 }
@@ -147,11 +155,21 @@ foreach name $slow_enables {
   incr enables_split [split_crowded_net $block $name 32]
 }
 
+# Placement estimates for the nets that repair makes or changes, set only now: a full
+# estimate would replace the extracted wires, and after one the clones above stop repair
+# with EST-0104.
+if {$reroute_all} {
+  est::set_parasitics_src placement
+}
+
 # The full reroute moves each net's slew by a few percent, so slew and capacitance are
 # repaired with a margin of 10%.
 repair_design -slew_margin 10 -cap_margin 10
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
+}
+if {$reroute_all} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 }
 repair_timing -hold -hold_margin $hold_margin
 
@@ -229,9 +247,14 @@ if {$reroute_all} {
   estimate_parasitics -global_routing
   set eco_global [concat [list "global route of the whole die, [expr {[clock seconds] - $start}] s" \
     "overflow_gcells $overflow"] [slack_lines {SS FF}]]
-  if {$overflow ne "0"} {
+  # Detailed routing only from a clean global route. Repair within the global routes does not
+  # finish on this die, so what the new route leaves of setup is mended on the routed database
+  # after extraction, and routing goes on down to -250 ps at SS (run M8 left -203 ps).
+  set worst_setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+  if {$overflow ne "0" || $worst_setup < -250} {
     write_summary $report_dir/eco.txt [concat [list "before the ECO, extracted"] $before $eco_global]
-    puts "eco: overflow $overflow after the new global route; no detailed route"
+    write_db $build_dir/eco_groute.odb
+    puts "eco: overflow $overflow, setup $worst_setup ps at SS after the new global route; no detailed route"
     exit 1
   }
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1

@@ -10,6 +10,9 @@ TILE_UTILIZATION_TOLERANCE_PCT = 4.0
 CHANNEL_MAX_UM = 12.0
 PIN_CHANNEL_UM = (8.0, 10.0)
 CENTRE_SPAN_UM = 100.0
+# M4's spacing to a wide shape (the kit's tech LEF, SPACINGTABLE of M4): a macro's pin on
+# M4 near its edge must keep it from the obstruction of the macro beside it
+MACRO_CLEARANCE_UM = 0.072
 TILE_COUNT = 8
 SOUTH_PREFIXES = ("edge_", "ring_", "scan_", "clk", "rst_n", "test_mode")
 NORTH_PREFIXES = ("node_",)
@@ -213,8 +216,13 @@ def check_top(db, block, top_settings, floorplan_only):
     cells_in = sum(1 for i in cells if any(overlaps(box_um(block, i.getBBox()), b) for b in bloated.values()))
     report("macro keep-outs", rows_in == 0 and cells_in == 0,
            f"halo {halo_x} x {halo_y} um: {rows_in} rows and {cells_in} cells inside")
-    overlap = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
-    report("macro overlaps", not overlap, "none" if not overlap else str(overlap[:3]))
+    def clearance(a, b):
+        return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+
+    close = [f"{a} and {b} {clearance(boxes[a], boxes[b]):.3f} um" for a in boxes for b in boxes
+             if a < b and clearance(boxes[a], boxes[b]) < MACRO_CLEARANCE_UM]
+    report("macro clearance", not close, f"every pair at least {MACRO_CLEARANCE_UM} um apart"
+           if not close else f"{len(close)} pairs closer: " + "; ".join(close[:3]))
     grid = db.getTech().getManufacturingGrid()
     off_grid = [n for n, i in macros.items() if any(v % grid for v in i.getOrigin())]
     report("macro grid", not off_grid, "all on the manufacturing grid" if not off_grid else ", ".join(off_grid))

@@ -56,7 +56,9 @@ proc clock_buffer {block name master point input_net} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  # A net named as an instance gives SPEF nodes (name:index) that a reader takes for that
+  # instance's pins, so the net takes a suffix.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
@@ -250,7 +252,7 @@ for {set step 0} {$step < 12} {incr step} {
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[[$root_inst findITerm A] getNet] getName] \
       -load_pins [list [get_pins $early_root/A]] -location [lmap value [$root_inst getLocation] {microns $block $value}] \
-      -buffer_name clk_delay$buffers -net_name clk_delay$buffers
+      -buffer_name clk_delay$buffers -net_name clk_delay${buffers}_net
     incr buffers
   }
   estimate_parasitics -placement

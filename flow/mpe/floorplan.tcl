@@ -91,8 +91,12 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # its inner side, with the queues toward the feeder at the centre. Each stack has the south
 # tile's memory at the bottom and the north tile's on top, so every queue is next to the
 # tile that reads it.
+# The fakeram's rd_out[0] lies 0.048 um above its lower edge, on M4, whose shapes keep
+# 0.072 um from a wide shape such as the macro's obstruction: abutted, every stack of run M6
+# left one M4 spacing violation at rd_out[0] of its upper macro. The upper macro stands one
+# row higher.
 set stack_y0 [snap [expr {$spine_y0 + ($spine_height - $message_height) / 2}] $row_height]
-set stack_y1 [expr {$stack_y0 + $queue_height}]
+set stack_y1 [expr {$stack_y0 + $queue_height + $row_height}]
 set group_width [expr {4 * $bank_width + 2 * $pin_channel + $pair_gap}]
 set pair_width [expr {2 * $bank_width + $pin_channel}]
 
