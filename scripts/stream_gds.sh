@@ -36,3 +36,16 @@ if grep -q '^\[ERROR\]' "$build/report/stream.txt" || [[ ! -s $build/final.gds ]
   echo "stream_gds: errors in $build/report/stream.txt"
   exit 1
 fi
+
+# klayout stamps the library and every cell with the time of writing, so the same layout gave
+# a new file at every rebuild and no longer matched the sign-off run that had judged it
+"$PYTHON_EXE" - "$build/final.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(sys.argv[1], options)
+PYTHON

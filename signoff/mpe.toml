@@ -1,4 +1,4 @@
-include = "signoff/mpe.limits.toml"
+include = ["signoff/mpe.limits.toml", "signoff/mpe.bumps.toml"]
 design = "designs/mpe.json"
 
 # the routed tile's views; early runs take those of the placed tile (-D tile_views=build/mpe_tile/early)
