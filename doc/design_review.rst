@@ -44,8 +44,8 @@ A row whose test has not yet run says so.
      - wording
      - The kit's LEF and Liberty are used; the project writes the simulation model of all three macros (the kit's
        fakeram models OR a write into the old word).
-     - sign-off check ``macros`` (LEF, Liberty and model pins agree); not run, since the top has no final database
-       (run M6 is routed, its ECO had not ended).
+     - sign-off check ``macros`` (LEF, Liberty and model pins agree): passes for the three SRAMs in sign-off run S9.
+       It fails for the tile's LEF, which differs from the placed tile's LEF that the top was made with.
    * - DR-5
      - A reset on one side of the ring crossing, in mid-access, leaves a request raised that executes after the
        release, or leaves request and acknowledge one access apart.
@@ -139,8 +139,8 @@ A row whose test has not yet run says so.
      - serious
      - The top's static drop run applies each tile's power from its own run on the workload (the sign-off default
        for a hardened block), spread over its M5 pins.
-     - top sign-off run ``ir``; not run, since the top has no final database (run M6 is routed, its ECO had not
-       ended). The tile's own drop is 0.29% (sign-off run S8).
+     - top sign-off run ``ir`` with the tiles' loads: 5.35% on VDD and 5.48% on VSS at the spine's SRAMs (sign-off
+       run S9), against 2.5%. The tile's own drop is 0.29% (sign-off run S8).
    * - DR-19
      - Found by the bench: with one-edge groups the engine retires 283 edges per 1000 cycles. The flush writes a
        group's four words one after another through the scatter crossbar, about 27 cycles a group, more than the 19

@@ -300,8 +300,53 @@ cells, taps, tree and repair buffers included, fill left out.
      - not routed
      - 45,948 (placed)
      - 7,425 (tree)
+   * - M7
+     - mpe
+     - 6959838, tile views of T10
+     - ECO of M6, whole die routed again (flow at 92eb2be), final
+     - -650.6
+     - -292,829
+     - -63.6 FF
+     - 0
+     - 8
+     - 53,232
+     - 7,717
+   * - S9
+     - mpe
+     - 6959838
+     - first whole sign-off of the top, on M7, SIGNOFF FAIL
+     - -650.6
+     - n/a
+     - -63.6 FF
+     - 0
+     - 8
+     - 53,232
+     - 7,717
+   * - M8
+     - mpe
+     - 6959838, tile views of T10
+     - floorplan to final (flow at 69a5f75), stacks one row apart
+     - -80.9
+     - -2,849
+     - -13.7 FF
+     - 0
+     - 0
+     - 52,577
+     - 7,978
+   * - S10
+     - mpe_tile
+     - 775391c
+     - sign-off of T10 rebuilt at af4b3bb, GDS without timestamps, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +4.7 FF
+     - 0
+     - 0
+     - 52,842
+     - 8,065
 
-Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1
-to S4 and S6 to S8), mpe_route.rst (M3 to M6, S5). T4's slack is from global route with estimated parasitics, clocks
-propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-off command's own extraction),
-and hold is given at the corner that binds. Tree-stage figures of the top use placement parasitics.
+Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8 and S10). T4's slack is from global route with
+estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-off
+command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
+parasitics.

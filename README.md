@@ -10,37 +10,39 @@ and all 25 SRAM macros.
 
 ![mpe_tile routed, run T9: cells coloured by lane, clock nets drawn](runs/mpe_tile_route.png)
 
-![mpe routed, run M6: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m6.png)
+![mpe routed, run M8: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m8.png)
 
 The design is not signed off as a whole. The tile is signed off: a whole `signoff run` of it (sign-off run S8, on
-run T10) ends in SIGNOFF PASS. The top is placed, scan-stitched, has its clock tree and is routed (run M6): global
-routing ends with no overflow and detailed routing with 8 spacing violations. Its ECO on the extracted wires was
-stopped in its incremental global route, so the top has no final database, GDS or whole sign-off run yet.
+run T10) ends in SIGNOFF PASS. The top has been through GDS and its first whole sign-off run (S9, on run M7), which
+ended in SIGNOFF FAIL with the misses below. Run M8, with the stacked SRAMs apart and a better ECO, is routed with no
+violation and stands at -80.9 ps of setup at SS in the flow's own timing. Its sign-off run was not finished when
+these figures were written.
 
 ## Targets and results
 
-Figures are from commit 07c39cc and the runs named in runs/runs.rst. The tile's rebuild on that commit gave the
-same DEF, netlist, LEF and Liberty as run T10, byte for byte.
+Figures are from the runs named in runs/runs.rst: the tile's from run T10 (its rebuild at commit af4b3bb gave the
+same DEF, netlist, LEF and Liberty), the top's sign-off figures from run M7 (flow at commit 92eb2be) and its flow
+figures from run M8 (commit 69a5f75).
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +33.4 ps at SS, hold +4.7 ps at FF, both modes | sign-off run S8 |
-| compute clock, top | 938 ps | after the tree, setup -12.2 ps at SS, hold +3.5 ps at FF, placement parasitics | run M6 |
-| routing, top | no overflow, no DRC | 0 overflow after global routing, 8 router violations after detailed routing | run M6 |
-| throughput | at least 400 edges per 1000 cycles on the workload | 410.7 | bench `test=workload` |
+| compute clock, top | 938 ps | setup -650.6 ps at SS, hold -63.6 ps at FF (M7, sign-off run S9); -80.9 ps and -13.7 ps (M8, flow's timing) | runs S9, M8 |
+| routing, top | no overflow, no DRC | M7: 8 M4 spacing violations at the stacked SRAMs; M8: none | runs S9, M8 |
+| throughput | at least 400 edges per 1000 cycles on the workload | 410.7, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` |
 | throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.3 (one edge a group) | bench; DR-2, DR-19 open |
-| bit-exact messages | every word against the model | all bench runs pass, RTL and tile netlist | sign-off runs S5, S8 |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off run S8, `signoff run --only coverage` on the top at commit 6959838 |
+| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S8, S9 |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S8, S9 |
 | reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` |
-| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains (run M6) pass the shift simulation | `make scan-sim-mpe_tile scan-sim-mpe` |
-| tile utilization | 58% | 57.8% routed | sign-off run S8 |
-| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (run M6, tree) |
-| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (run M6, tree) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top not run | sign-off run S8 |
-| SLVT share | at most 25% of cells per level | tile 18.8%, top 4.5% (tree) | `make check-targets` (runs T10, M6) |
-| power | no target | tile 26.0 mW on the workload | sign-off run S8 |
-| flat timing | both levels, every corner and mode | not run: the top has no routed netlist | open |
-| cells | tile about 27,000, top about 18,000 | tile 52,842 placed (46,210 synthesized), top 45,948 placed | runs T10, M6 |
+| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation | `make scan-sim-mpe_tile scan-sim-mpe` (run M6) |
+| tile utilization | 58% | 57.8% routed | sign-off run S8, `make check-targets` |
+| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (run M7) |
+| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (run M7) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 5.35% VDD, 5.48% VSS | sign-off runs S8, S9 |
+| SLVT share | at most 25% of cells per level | tile 18.8%, top 14.6% (M7), 8.6% (M8) | `make check-targets`, run M8's swap report |
+| power | no target | tile 26.0 mW, top 197.5 mW on the workload | sign-off runs S8, S9 |
+| flat timing | both levels, every corner and mode | M7: setup -650.6 ps (func, SS), hold -106.2 ps (SS, both modes) | `make flat-timing` on S9's files |
+| cells | tile about 27,000, top about 18,000 | tile 52,842, top 53,232 (M7) and 52,577 (M8) placed | runs T10, M7, M8 |
 
 ## Closed and open
 
@@ -48,23 +50,25 @@ Closed: the specification (doc/specification.rst, doc/interface.rst) and its rev
 bit-exact reference model and the bench's cases; the full-size RTL of both levels; the self-checking testbench, its
 mutants and its coverage, which CI runs; the four-state reset simulation; constraints by mode for both levels; scan
 stitching and the shift simulation of both levels; the tile from synthesis to GDS, its views (LEF and Liberty at SS,
-TT and FF) and its whole sign-off run S8; the top's global routing.
+TT and FF) and its whole sign-off run S8; the top from synthesis to GDS and views, with one whole sign-off run (S9).
 
-Open, each in signoff/pending with its figure:
+Open, each in signoff/pending with its figure (runs/mpe_eco.rst has the causes):
 
-- The top's ECO, GDS and views, and with them everything that needs its final database: timing with extracted
-  parasitics, port skew, the power grid, IR drop, DRC, LVS, gate-level simulation, equivalence and flat timing of
-  both levels. The routed top stood at -195 ps of setup and -94 ps of hold on its extracted wires. Repair within the
-  global routes does not finish on the top's die (each repeater makes the router recount every gcell), so the ECO
-  repairs it: its repair reached +0.012 ps of setup and -42.4 ps of hold, and its incremental global route was
-  stopped after 52 minutes of rip-up passes.
-- Detailed routing of the top left 8 M4 spacing violations, one at each stacked pair of 256x64 SRAMs.
-- The engine misses 400 edges per 1000 cycles on batches of very small or of 128-edge groups (DR-2, DR-19).
+- The top's timing: setup -650.6 ps and hold -63.6 ps on M7, port skew 71.8 ps against 46.9 ps, and clock slew
+  and data slew over their limits. M8's ECO times new nets with placement wires and stands at -80.9 ps.
+- The top's static drop, 5.35% and 5.48% at the spine's SRAMs against 2.5%, the same when fed at the bump sites.
+- The top is made with the placed tile's LEF, whose obstructions leave a strip at the tile's lower edge: the
+  macros check finds the LEFs apart, and LVS found two shorts there on M7. The floorplan must read the routed
+  tile's LEF.
+- The reset synchronizers' first stages also drive the ports' ready and valid registers, which the crossings check
+  rejects. A third stage changes the reset latencies of doc/interface.rst and needs a new synthesis.
+- Flat timing of both levels, run on M7 only, and the engine's rate on batches of very small or of 128-edge groups
+  (DR-2, DR-19).
 
-RTL freeze is not declared: two RTL changes for the top's timing landed in this pass (the feeder's queue strobes from
-a register, the queues' occupancy counters), and the routed top may call for more. The tile's RTL has not changed
-since commit e618939, and its final figures are 46,210 synthesized cells, 52,842 placed cells, 8,065 um2 of cells and
-a die of 169.67 x 85.86 um. The top stands at 45,948 placed cells and a die of 734.83 x 305.91 um.
+RTL freeze is not declared, since the reset synchronizers call for one more RTL change. The tile's RTL has not
+changed since commit e618939, and its final figures are 46,210 synthesized cells, 52,842 placed cells, 8,065 um2 of
+cells and a die of 169.67 x 85.86 um. The top stands at 31,965 synthesized cells (tiles left out), 52,577 placed cells
+and 7,978 um2 of cells in run M8, on a die of 734.83 x 305.91 um.
 
 ## Using it
 
