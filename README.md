@@ -12,8 +12,8 @@ and all 25 SRAM macros.
 
 ![mpe routed, run M8: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m8.png)
 
-The design is not signed off as a whole. The tile is signed off: a whole `signoff run` of it (sign-off run S8, on
-run T10) ends in SIGNOFF PASS. The top has been through GDS and its first whole sign-off run (S9, on run M7), which
+The design is not signed off as a whole. The tile is signed off: whole `signoff run`s of it (sign-off runs S8 and S10,
+on run T10) end in SIGNOFF PASS. The top has been through GDS and its first whole sign-off run (S9, on run M7), which
 ended in SIGNOFF FAIL with the misses below. Run M8, with the stacked SRAMs apart and a better ECO, is routed with no
 violation and stands at -80.9 ps of setup at SS in the flow's own timing. Its sign-off run was not finished when
 these figures were written.
