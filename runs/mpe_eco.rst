@@ -1,5 +1,5 @@
-Top ECO and first whole sign-off, runs M7, S9, M8 and S10
-=========================================================
+Top ECO and whole sign-off runs, M7, S9, M8, S10 and S11
+========================================================
 
 Run M7, the ECO of M6 with a new route of the whole die
 --------------------------------------------------------
@@ -239,3 +239,53 @@ Sign-off run S10, the tile on its rebuilt GDS
 The tile was rebuilt from its ECO at commit af4b3bb, with the GDS now written without timestamps. DEF, netlist, LEF
 and Liberty were again those of T10, byte for byte, and a whole ``signoff run signoff/mpe_tile.toml --record`` on the
 new GDS ended in SIGNOFF PASS (26 checks passed), with every recorded figure as before.
+
+Sign-off run S11, the whole top on M8
+-------------------------------------
+
+S11 is a whole ``signoff run signoff/mpe.toml --record`` on M8's final database and the tile's views, at commit
+9c2154f (eight cores, 79 minutes). It ended in SIGNOFF OPEN: 22 checks passed, routing, DRC, power, levels and
+port skew among them, and every miss stands under a pending row.
+
+.. list-table:: Sign-off runs S9 (M7) and S11 (M8)
+   :header-rows: 1
+
+   * - figure
+     - S9
+     - S11
+   * - setup WNS at SS (ps), endpoints missing
+     - -650.6, 1,539
+     - -80.9, 148
+   * - hold WNS at FF (ps)
+     - -63.6
+     - -13.7
+   * - pins over the slew limit at SS
+     - 3,394
+     - 1,168
+   * - router violations, LVS shorts
+     - 8, 2
+     - 0, 1
+   * - clock slew at TT (ps), port skew at SS (ps)
+     - 175.0, 71.8
+     - 112.6, passes
+   * - static drop VDD / VSS
+     - 5.35% / 5.48%
+     - 5.90% / 5.58%
+   * - verdict
+     - FAIL (12 on stale rows)
+     - OPEN
+
+The worst setup path runs from ``u_gather.read_valid[0]_reg`` to ``u_gather.response_data[795]_reg``, and the worst
+hold is on the gather's response-valid scan path. Flat timing of M8 on S11's and S10's files::
+
+    flat timing FAIL: func SS setup -80.9 hold -99.1, func FF setup 106.2 hold -85.6, shift SS setup 5667.8
+    hold -99.1, shift FF setup 5749.7 hold -85.6 (ps)
+
+The boundary hold is again worse flat than in the top's own timing through the tile's Liberty (-99.1 ps against
+-13.7 ps at the worst endpoints), which points at the tile views' clock arrival at its output registers.
+
+Left for the next pass, in this order: the three-stage reset synchronizers (commit e9cc1a4) call for a new synthesis
+of the top, which should then be built on the routed tile's LEF, with CI keeping the placed one. The static drop
+(5.9% against 2.5%) needs the grid at the SRAMs and over the tiles read. The boundary hold gap between flat timing
+and the tile's views, the slew of the long nets over the tiles and a repair round on M8's routed database come
+after.

@@ -344,9 +344,20 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0
      - 52,842
      - 8,065
+   * - S11
+     - mpe
+     - 6959838
+     - whole sign-off of the top, on M8, SIGNOFF OPEN
+     - -80.9
+     - n/a
+     - -13.7 FF
+     - 0
+     - 0
+     - 52,577
+     - 7,978
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8 and S10). T4's slack is from global route with
-estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-off
-command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11). T4's slack is from global route
+with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
+off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.

@@ -12,63 +12,62 @@ and all 25 SRAM macros.
 
 ![mpe routed, run M8: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m8.png)
 
-The design is not signed off as a whole. The tile is signed off: whole `signoff run`s of it (sign-off runs S8 and S10,
-on run T10) end in SIGNOFF PASS. The top has been through GDS and its first whole sign-off run (S9, on run M7), which
-ended in SIGNOFF FAIL with the misses below. Run M8, with the stacked SRAMs apart and a better ECO, is routed with no
-violation and stands at -80.9 ps of setup at SS in the flow's own timing. Its sign-off run was not finished when
-these figures were written.
+The design is not signed off as a whole. The tile is signed off: whole `signoff run`s of it (sign-off runs S8 and
+S10, on run T10) end in SIGNOFF PASS. The top has been through GDS and two whole sign-off runs. The latest, S11 on
+run M8, ends in SIGNOFF OPEN with 22 checks passed and seven open items, each in signoff/pending. The RTL changed
+after M8 (three-stage reset synchronizers, commit e9cc1a4), so the top must be built again from synthesis.
 
 ## Targets and results
 
 Figures are from the runs named in runs/runs.rst: the tile's from run T10 (its rebuild at commit af4b3bb gave the
-same DEF, netlist, LEF and Liberty), the top's sign-off figures from run M7 (flow at commit 92eb2be) and its flow
-figures from run M8 (commit 69a5f75).
+same DEF, netlist, LEF and Liberty) and the top's from run M8 (flow at commit 69a5f75, RTL of commit 6959838) and
+its sign-off run S11 at commit 9c2154f.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +33.4 ps at SS, hold +4.7 ps at FF, both modes | sign-off run S8 |
-| compute clock, top | 938 ps | setup -650.6 ps at SS, hold -63.6 ps at FF (M7, sign-off run S9); -80.9 ps and -13.7 ps (M8, flow's timing) | runs S9, M8 |
-| routing, top | no overflow, no DRC | M7: 8 M4 spacing violations at the stacked SRAMs; M8: none | runs S9, M8 |
+| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +33.4 ps at SS, hold +4.7 ps at FF, both modes | sign-off runs S8, S10 |
+| compute clock, top | 938 ps | setup -80.9 ps at SS (148 endpoints), hold -13.7 ps at FF | sign-off run S11 |
+| routing, top | no overflow, no DRC | no overflow, no router violation, DRC passes; 1 LVS short | sign-off run S11 |
 | throughput | at least 400 edges per 1000 cycles on the workload | 410.7, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` |
 | throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.3 (one edge a group) | bench; DR-2, DR-19 open |
-| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S8, S9 |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S8, S9 |
+| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S10, S11 |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S10, S11 |
 | reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` |
 | scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation | `make scan-sim-mpe_tile scan-sim-mpe` (run M6) |
 | tile utilization | 58% | 57.8% routed | sign-off run S8, `make check-targets` |
 | channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (run M7) |
 | bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (run M7) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 5.35% VDD, 5.48% VSS | sign-off runs S8, S9 |
-| SLVT share | at most 25% of cells per level | tile 18.8%, top 14.6% (M7), 8.6% (M8) | `make check-targets`, run M8's swap report |
-| power | no target | tile 26.0 mW, top 197.5 mW on the workload | sign-off runs S8, S9 |
-| flat timing | both levels, every corner and mode | M7: setup -650.6 ps (func, SS), hold -106.2 ps (SS, both modes) | `make flat-timing` on S9's files |
-| cells | tile about 27,000, top about 18,000 | tile 52,842, top 53,232 (M7) and 52,577 (M8) placed | runs T10, M7, M8 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 5.90% VDD, 5.58% VSS | sign-off runs S8, S11 |
+| SLVT share | at most 25% of cells per level | tile 18.8%, top 8.6% | `make check-targets` (T10), run M8's swap report |
+| power | no target | tile 26.0 mW, top 405.2 mW with the tiles, on the workload | sign-off runs S8, S11 |
+| flat timing | both levels, every corner and mode | M8: setup -80.9 ps (func, SS), hold -99.1 ps (SS, both modes) | `make flat-timing` on S11's and S10's files |
+| cells | tile about 27,000, top about 18,000 | tile 52,842, top 52,577 placed (31,965 synthesized) | runs T10, M8 |
 
 ## Closed and open
 
 Closed: the specification (doc/specification.rst, doc/interface.rst) and its review table (doc/design_review.rst); the
 bit-exact reference model and the bench's cases; the full-size RTL of both levels; the self-checking testbench, its
 mutants and its coverage, which CI runs; the four-state reset simulation; constraints by mode for both levels; scan
-stitching and the shift simulation of both levels; the tile from synthesis to GDS, its views (LEF and Liberty at SS,
-TT and FF) and its whole sign-off run S8; the top from synthesis to GDS and views, with one whole sign-off run (S9).
+stitching and the shift simulation of both levels; the tile from synthesis to GDS, its views and its sign-off; the top
+from synthesis to GDS and views, with routing, DRC, power grid, port skew and equivalence passing in sign-off run S11.
 
 Open, each in signoff/pending with its figure (runs/mpe_eco.rst has the causes):
 
-- The top's timing: setup -650.6 ps and hold -63.6 ps on M7, port skew 71.8 ps against 46.9 ps, and clock slew
-  and data slew over their limits. M8's ECO times new nets with placement wires and stands at -80.9 ps.
-- The top's static drop, 5.35% and 5.48% at the spine's SRAMs against 2.5%, the same when fed at the bump sites.
+- The top's timing: setup -80.9 ps at SS, hold -13.7 ps at FF, clock slew 112.6 ps at TT against 60 ps, and 1,168
+  pins over the data slew limit. Flat timing finds -99.1 ps of hold at the tiles' outputs.
+- The top's static drop, 5.90% and 5.58% against 2.5%.
 - The top is made with the placed tile's LEF, whose obstructions leave a strip at the tile's lower edge: the
-  macros check finds the LEFs apart, and LVS found two shorts there on M7. The floorplan must read the routed
-  tile's LEF.
-- The reset synchronizers' first stages also drive the ports' ready and valid registers, which the crossings check
-  rejects. A third stage changes the reset latencies of doc/interface.rst and needs a new synthesis.
-- Flat timing of both levels, run on M7 only, and the engine's rate on batches of very small or of 128-edge groups
+  macros check finds the LEFs apart, and LVS finds a short there. The floorplan must read the routed tile's LEF.
+- The crossings check rejects the two-stage reset synchronizers of M8. The RTL now has three stages, with the
+  reset latencies of doc/interface.rst one cycle longer, and the benches pass on it; the layout is not rebuilt.
+- A `make signoff` from a clean checkout, and the engine's rate on batches of very small or of 128-edge groups
   (DR-2, DR-19).
 
-RTL freeze is not declared, since the reset synchronizers call for one more RTL change. The tile's RTL has not
-changed since commit e618939, and its final figures are 46,210 synthesized cells, 52,842 placed cells, 8,065 um2 of
-cells and a die of 169.67 x 85.86 um. The top stands at 31,965 synthesized cells (tiles left out), 52,577 placed cells
-and 7,978 um2 of cells in run M8, on a die of 734.83 x 305.91 um.
+RTL freeze is not declared: the reset synchronizer change landed after the last layout, and the rebuilt top has to
+show that nothing more is needed. The tile's RTL has not changed since commit e618939, and its final figures are
+46,210 synthesized cells, 52,842 placed cells, 8,065 um2 of cells and a die of 169.67 x 85.86 um. The top stands at
+31,965 synthesized cells (tiles left out), 52,577 placed cells and 7,978 um2 of cells in run M8, on a die of
+734.83 x 305.91 um.
 
 ## Using it
 
