@@ -502,9 +502,9 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and are synchronized to their clocks on assertion and on
-release. A domain's ports close at the first edge of its clock at which the synchronized reset is seen, two to three clock
-cycles after the pin falls, and its logic is reset from the next edge. After the pin rises, ready and valid outputs can
-rise about four cycles later. A reset pulse must last at least four
+release. A domain's ports close at the first edge of its clock at which the synchronized reset is seen, three to four
+clock cycles after the pin falls, and its logic is reset from the next edge. After the pin rises, ready and valid
+outputs can rise about five cycles later. A reset pulse must last at least four
 cycles of its own clock. In ``test_mode`` the pins reach the logic directly.
 
 While a domain is in reset, its ports accept and present nothing: ``edge_ready``, ``node_req_ready`` and

@@ -320,8 +320,9 @@ ring-domain chain. No chain crosses a clock domain. Clock gates are ICGx1 cells 
 ``rst_n`` and ``ring_rst_n`` are synchronized on assertion and release in ``mpe_reset_sync``. No ASAP7 scan flop has
 an asynchronous reset, so every flop has a synchronous reset or none. The synchronized compute reset is registered once
 more in the top and in each tile, so that both levels enter and leave reset at the same edge. Every ready and valid
-output of the top is a flop that takes the port's state one edge ahead, from the synchronizer's first stage, so it
-falls at the edge at which the synchronized reset is first seen and no transfer completes there. The crossing between the ring and the compute
+output of the top is a flop that takes the port's state one edge ahead, from the second of the synchronizer's
+three stages, so it falls at the edge at which the synchronized reset is first seen and no transfer completes there.
+The first stage feeds the second alone. The crossing between the ring and the compute
 domain carries requests as levels. Each half is held in reset by its own domain's reset and by the other domain's reset
 brought across a synchronizer, and a domain keeps its reset level asserted toward the other until it has seen that
 level return, so a pulse of either reset is seen by both halves (doc/interface.rst, Resets).

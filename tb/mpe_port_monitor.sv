@@ -21,8 +21,8 @@ module mpe_port_monitor (
   input  logic         ring_out_valid,
   input  logic [31:0]  ring_out_data,
   input  logic         test_mode,
-  output logic [1:0]   compute_sync,
-  output logic [1:0]   ring_sync,
+  output logic [2:0]   compute_sync,
+  output logic [2:0]   ring_sync,
   output logic         compute_armed,
   output logic         ring_armed,
   output int unsigned  violations,
@@ -39,36 +39,36 @@ module mpe_port_monitor (
     end
   endtask
 
-  // reference synchronizers: a domain is in reset at an edge when stage 2 is low before it
+  // reference synchronizers: a domain is in reset at an edge when stage 3 is low before it
   int compute_edges = 0;
   int ring_edges = 0;
 
   initial begin
-    compute_sync = 2'b00;
-    ring_sync = 2'b00;
+    compute_sync = 3'b000;
+    ring_sync = 3'b000;
     violations = 0;
     bus_cycles_checked = 0;
   end
 
   always @(posedge clk) begin
-    compute_sync <= {compute_sync[0], rst_n};
+    compute_sync <= {compute_sync[1:0], rst_n};
     if (compute_edges < 16)
       compute_edges <= compute_edges + 1;
   end
 
   always @(posedge ring_clk) begin
-    ring_sync <= {ring_sync[0], ring_rst_n};
+    ring_sync <= {ring_sync[1:0], ring_rst_n};
     if (ring_edges < 16)
       ring_edges <= ring_edges + 1;
   end
 
-  // outputs are judged from the fourth edge, once the pin reset has reached the logic
-  assign compute_armed = compute_edges >= 3;
-  assign ring_armed = ring_edges >= 3;
+  // outputs are judged from the fifth edge, once the pin reset has reached the logic
+  assign compute_armed = compute_edges >= 4;
+  assign ring_armed = ring_edges >= 4;
 
   // the reference synchronizers do not apply in test mode, where the bench checks the ports itself
-  wire compute_in_reset = !compute_sync[1] && !test_mode;
-  wire ring_in_reset = !ring_sync[1] && !test_mode;
+  wire compute_in_reset = !compute_sync[2] && !test_mode;
+  wire ring_in_reset = !ring_sync[2] && !test_mode;
 
   // edge stream
   logic        edge_waiting = 1'b0;

@@ -101,8 +101,8 @@ module mpe_tb;
     .scan_out       (scan_out)
   );
 
-  logic [1:0]  compute_sync;
-  logic [1:0]  ring_sync;
+  logic [2:0]  compute_sync;
+  logic [2:0]  ring_sync;
   logic        compute_armed;
   logic        ring_armed;
   int unsigned port_violations;
@@ -139,8 +139,8 @@ module mpe_tb;
     .bus_cycles_checked (bus_cycles_checked)
   );
 
-  wire compute_in_reset = !compute_sync[1];
-  wire ring_in_reset = !ring_sync[1];
+  wire compute_in_reset = !compute_sync[2];
+  wire ring_in_reset = !ring_sync[2];
 
   // results
   int unsigned errors = 0;
@@ -716,9 +716,9 @@ module mpe_tb;
     compute_rise_cycle = cycle;
   endtask
 
-  // A port open when rst_n falls must stay open until the synchronized reset is seen, at the third clk edge after
+  // A port open when rst_n falls must stay open until the synchronized reset is seen, at the fourth clk edge after
   // the fall. The test sets close_mask to the ports it holds still (edge_ready, node_req_ready, node_rsp_valid), and
-  // those open at the last edge before the fall are checked at the two edges after it.
+  // those open at the last edge before the fall are checked at the three edges after it.
   logic [2:0] close_mask = '0;
   logic [2:0] close_before = '0;
   logic [2:0] close_open = '0;
@@ -727,12 +727,13 @@ module mpe_tb;
 
   always @(posedge clk) begin
     if (compute_armed && !test_mode && close_mask != 3'b000 && !rst_n) begin
-      if (compute_sync == 2'b11)
+      if (compute_sync == 3'b111)
         close_open = close_before & close_mask;
-      if ((compute_sync == 2'b11 || compute_sync == 2'b10) && (port_open & close_open) != close_open)
+      if ((compute_sync == 3'b111 || compute_sync == 3'b110 || compute_sync == 3'b100)
+          && (port_open & close_open) != close_open)
         fail($sformatf("ports %b closed %0d edges after rst_n fell, before the synchronized reset",
-                       close_open & ~port_open, compute_sync == 2'b11 ? 1 : 2));
-      if (compute_sync == 2'b10 && close_open != 3'b000)
+                       close_open & ~port_open, compute_sync == 3'b111 ? 1 : compute_sync == 3'b110 ? 2 : 3));
+      if (compute_sync == 3'b100 && close_open != 3'b000)
         close_checks++;
     end
     close_before <= port_open;
@@ -1297,8 +1298,8 @@ module mpe_tb;
   endtask
 
   // ring_in_valid held high with frames for nodes further on. After a ring reset the node starts to count beats
-  // at the fourth edge after the pin rises, so the input is idle at the third and an IDENT read follows at the
-  // fourth, the first cycle after the reset ends.
+  // at the fifth edge after the pin rises, so the input is idle at the fourth and an IDENT read follows at the
+  // fifth, the first cycle after the reset ends.
   task automatic ring_stream_through_reset(input int beats, input bit ident_after_reset);
     bit reset_seen;
     int release_edges;
@@ -1308,7 +1309,7 @@ module mpe_tb;
       @(posedge ring_clk);
       if (ring_in_reset)
         reset_seen = 1'b1;
-      if (reset_seen && ring_sync[0])
+      if (reset_seen && ring_sync[1])
         release_edges++;
       if (ident_after_reset && release_edges == 1) begin
         #(DRIVE_DELAY * 1ns);
@@ -1424,7 +1425,7 @@ module mpe_tb;
         end
       join
       node_drain("requests held through a compute reset");
-      if (node_release_watch || node_release_cycle - compute_rise_cycle + 1 > 6)
+      if (node_release_watch || node_release_cycle - compute_rise_cycle + 1 > 7)
         fail($sformatf("compute reset of %0d cycles: held node request taken at edge %0d after rst_n rose",
                        pulse_cycles[p], node_release_cycle - compute_rise_cycle + 1));
       else

@@ -130,8 +130,8 @@ module mpe_reset_x_tb;
   endfunction
 
   // Each domain counts the edges at which its pin was low in a row and high since. The ports must be
-  // closed from the third low edge, two to three cycles after the fall, through the second high edge, while
-  // the rise is still in the synchronizer. From the third low edge on the outputs must stay known.
+  // closed from the fourth low edge, three to four cycles after the fall, through the third high edge, while
+  // the rise is still in the synchronizer. From the fourth low edge on the outputs must stay known.
   int compute_low = 0;
   int compute_high = 0;
   bit compute_reset_done = 1'b0;
@@ -151,11 +151,11 @@ module mpe_reset_x_tb;
     end else begin
       compute_high++;
     end
-    closed = compute_low >= 3 && compute_high <= 2;
+    closed = compute_low >= 4 && compute_high <= 3;
     if (closed) begin
       compute_reset_done = 1'b1;
     end
-    if (closed && compute_low == 3 && compute_high == 0) begin
+    if (closed && compute_low == 4 && compute_high == 0) begin
       compute_close_time = $realtime;
     end
 
@@ -182,11 +182,11 @@ module mpe_reset_x_tb;
     end else begin
       ring_high++;
     end
-    closed = ring_low >= 3 && ring_high <= 2;
+    closed = ring_low >= 4 && ring_high <= 3;
     if (closed) begin
       ring_reset_done = 1'b1;
     end
-    if (closed && ring_low == 3 && ring_high == 0) begin
+    if (closed && ring_low == 4 && ring_high == 0) begin
       ring_close_time = $realtime;
     end
 
