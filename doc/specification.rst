@@ -528,4 +528,4 @@ verification as it stands:
   the queue.
 - The four-state reset simulation (scripts/reset_x_check.sh) runs in Icarus, which takes the else branch of an
   unknown condition, so an unreset control flop can look known. It runs with no traffic and one pulse length per
-  reset.
+  reset, and it cannot see a port that closes too early, which the bench's reset sweeps check.
