@@ -23,11 +23,11 @@ module mpe_gather_xbar (
   logic [7:0]       bank_valid;
   logic [7:0][2:0]  bank_tile;
 
-  // memory cycle, then read data at the bank
+  // memory cycle, then read data at the bank, its tile decoded
   logic [7:0]       access_valid;
   logic [7:0][2:0]  access_tile;
+  logic [7:0][7:0]  read_hit;
   logic [7:0]       read_valid;
-  logic [7:0][2:0]  read_tile;
   logic [7:0][63:0] read_data;
 
   // tile edge: the request stays until each of its four banks has granted it, and a grant masks its
@@ -65,7 +65,7 @@ module mpe_gather_xbar (
     // sender s has word j in bank {s[0], j}
     for (genvar b = 0; b < 8; b++) begin : g_request
       assign bank_request[b][t] = pending[t][b % 4] & (sender[t][0] == 1'(b / 4)) & ~grant_q[b][t];
-      assign hit[b] = read_valid[b] & (read_tile[b] == 3'(t));
+      assign hit[b] = read_hit[b][t];
     end
 
     // response, registered again at the tile edge; word j comes from bank j or bank j + 4
@@ -135,20 +135,23 @@ module mpe_gather_xbar (
       bank_tile[b] <= tile_next;
     end
 
-    // read data registered at the bank, the cycle after the memory access
+    // Read data registered at the bank, the cycle after the memory access. The tile is decoded into
+    // one flop per tile, since a single valid bit and a compare drove 512 response selects and missed
+    // setup at the slow corner (sign-off run S11).
     always_ff @(posedge clk) begin
       if (reset) begin
         access_valid[b] <= 1'b0;
-        read_valid[b] <= 1'b0;
+        read_hit[b] <= 8'd0;
       end else begin
         access_valid[b] <= bank_valid[b];
-        read_valid[b] <= access_valid[b];
+        read_hit[b] <= {7'd0, access_valid[b]} << access_tile[b];
       end
     end
 
+    assign read_valid[b] = read_hit[b] != 8'd0;
+
     always_ff @(posedge clk) begin
       access_tile[b] <= bank_tile[b];
-      read_tile[b] <= access_tile[b];
       read_data[b] <= bank_read_data[b];
     end
   end

@@ -30,7 +30,7 @@ module mpe_node_port (
   logic [127:0] request_data;
 
   logic         read_pending;
-  logic [2:0]   read_bank;
+  logic [7:0]   read_select;
 
   logic [127:0] response_entry [SLOTS];
   logic [1:0]   write_slot;
@@ -83,14 +83,22 @@ module mpe_node_port (
     end
   end
 
+  // The bank is held one-hot, since a binary select fanned out to 1,024 mux inputs and missed setup at
+  // the slow corner (sign-off run S11).
   always_ff @(posedge clk) begin
-    read_bank <= request_address[2:0];
+    read_select <= 8'd1 << request_address[2:0];
   end
 
   // response slots, then the head register on the pins. Every response is written to a slot, and the head
   // copies the oldest one, straight from the bank when no slot is waiting, so the latency is the same as with
   // no head. The head loads whenever it is empty or taken, so node_rsp_ready reaches its enable through one gate.
-  assign read_word = message_read_data[read_bank];
+  always_comb begin
+    read_word = '0;
+    for (int b = 0; b < 8; b++) begin
+      read_word |= {128{read_select[b]}} & message_read_data[b];
+    end
+  end
+
   assign response_pop = node_rsp_valid & node_rsp_ready;
   assign head_load = ~node_rsp_valid | node_rsp_ready;
   assign head_fill = head_load & (waiting != 2'd0 | read_pending);
