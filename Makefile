@@ -53,11 +53,11 @@ place-%: pdn-%
 	@LEVEL=$* $(STAGE) $* image place $(FLOW_LIB) flow/$*/setup.tcl flow/image.tcl \
 	  -- $(OPENROAD) -gui flow/image.tcl
 
-# abstract and timing views, one corner a session: $(call views,LEVEL,SOURCE,STAMP PREFIX)
+# abstract, timing and min timing views, one corner a session: $(call views,LEVEL,SOURCE,STAMP PREFIX)
 define views
 	@for corner in SS FF TT; do \
 	  LEVEL=$(1) CORNER=$$corner VIEW_SOURCE=$(2) $(STAGE) $(1) $(3)_$${corner,,} $(2) \
-	    $(FLOW_LIB) flow/$(1)/setup.tcl flow/views.tcl constraints/$(1).func.sdc \
+	    $(FLOW_LIB) flow/$(1)/setup.tcl flow/views.tcl scripts/min_liberty.py constraints/$(1).func.sdc \
 	    -- $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 endef

@@ -10,6 +10,10 @@ proc read_corners {corners} {
     foreach path $paths {
       read_liberty -corner $corner $path
     }
+    # The min view must come after the normal one, which would otherwise replace it for hold.
+    if {[info exists ::tile_liberty_min($corner)]} {
+      read_liberty -corner $corner -min $::tile_liberty_min($corner)
+    }
   }
 }
 

@@ -1,8 +1,18 @@
-# Top level. The tile enters as the abstract and timing views of its own placed run, so
-# the top's stages list them among their inputs and rebuild when the tile changes.
+# Top level. The tile enters as the abstract and timing views of its routed run, so the top's
+# stages list them among their inputs and rebuild when the tile changes. CI sets
+# MPE_TILE_ABSTRACT=early and takes the placed tile's views up to the top's scan stage.
 
-MPE_TILE_EARLY := build/mpe_tile/early/mpe_tile.lef build/mpe_tile/early/mpe_tile_ss.lib
-MPE_TILE_VIEWS := build/mpe_tile/mpe_tile.lef build/mpe_tile/mpe_tile_ss.lib build/mpe_tile/mpe_tile_ff.lib
+MPE_TILE_ABSTRACT ?= final
+ifeq ($(MPE_TILE_ABSTRACT),early)
+MPE_TILE_FRONT := build/mpe_tile/early/mpe_tile.lef build/mpe_tile/early/mpe_tile_ss.lib
+MPE_TILE_FRONT_TARGET := views-mpe_tile
+else
+MPE_TILE_FRONT := build/mpe_tile/mpe_tile.lef build/mpe_tile/mpe_tile_ss.lib
+MPE_TILE_FRONT_TARGET := views-final-mpe_tile
+endif
+MPE_FRONT_OPENROAD := env MPE_TILE_ABSTRACT=$(MPE_TILE_ABSTRACT) $(OPENROAD)
+MPE_TILE_VIEWS := build/mpe_tile/mpe_tile.lef build/mpe_tile/mpe_tile_ss.lib build/mpe_tile/mpe_tile_ff.lib \
+  build/mpe_tile/mpe_tile_ss_min.lib build/mpe_tile/mpe_tile_tt_min.lib build/mpe_tile/mpe_tile_ff_min.lib
 
 .PHONY: synth-mpe floorplan-mpe pdn-mpe place-mpe check-floorplan-mpe check-floorplan
 
@@ -11,20 +21,20 @@ synth-mpe:
 	  $(RTL) $(FLOW_LIB) flow/synth.tcl flow/abc.script flow/mpe_clock_gate.v flow/mpe/setup.tcl \
 	  -- $(YOSYS) -c flow/synth.tcl
 
-floorplan-mpe: synth-mpe views-mpe_tile
+floorplan-mpe: synth-mpe $(MPE_TILE_FRONT_TARGET)
 	@$(STAGE) mpe floorplan synth \
-	  $(FLOW_LIB) flow/mpe/setup.tcl flow/mpe/floorplan.tcl scripts/scan_swap.tcl build/mpe_tile/early/mpe_tile.lef \
-	  -- $(OPENROAD) flow/mpe/floorplan.tcl
+	  $(FLOW_LIB) flow/mpe/setup.tcl flow/mpe/floorplan.tcl scripts/scan_swap.tcl $(MPE_TILE_FRONT) \
+	  -- $(MPE_FRONT_OPENROAD) flow/mpe/floorplan.tcl
 
 pdn-mpe: floorplan-mpe
 	@$(STAGE) mpe pdn floorplan \
 	  $(FLOW_LIB) flow/mpe/setup.tcl flow/mpe/pdn.tcl \
-	  -- $(OPENROAD) flow/mpe/pdn.tcl
+	  -- $(MPE_FRONT_OPENROAD) flow/mpe/pdn.tcl
 
 place-mpe: pdn-mpe
 	@$(STAGE) mpe place pdn \
-	  $(FLOW_LIB) flow/mpe/setup.tcl flow/mpe/place.tcl constraints/mpe.func.sdc $(MPE_TILE_EARLY) \
-	  -- $(OPENROAD) flow/mpe/place.tcl
+	  $(FLOW_LIB) flow/mpe/setup.tcl flow/mpe/place.tcl constraints/mpe.func.sdc $(MPE_TILE_FRONT) \
+	  -- $(MPE_FRONT_OPENROAD) flow/mpe/place.tcl
 	@$(STAGE) mpe image place $(FLOW_LIB) flow/mpe/setup.tcl flow/mpe/image.tcl \
 	  -- $(OPENROAD) -gui flow/mpe/image.tcl
 
@@ -51,8 +61,8 @@ check-floorplan-final: final-mpe final-mpe_tile
 
 scan-mpe: place-mpe
 	@$(STAGE) mpe scan place \
-	  $(FLOW_LIB) flow/scan.tcl flow/mpe/setup.tcl flow/mpe/scan.tcl constraints/mpe.func.sdc $(MPE_TILE_EARLY) \
-	  -- $(OPENROAD) flow/mpe/scan.tcl
+	  $(FLOW_LIB) flow/scan.tcl flow/mpe/setup.tcl flow/mpe/scan.tcl constraints/mpe.func.sdc $(MPE_TILE_FRONT) \
+	  -- $(MPE_FRONT_OPENROAD) flow/mpe/scan.tcl
 
 scan-sim-mpe: scan-mpe scan-mpe_tile
 	@$(STAGE) mpe scan_sim scan \

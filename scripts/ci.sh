@@ -39,9 +39,9 @@ function_checks() {
 flow_checks() {
   step flow_mpe_tile make ci-flow
   step early_mpe_tile signoff run signoff/mpe_tile.toml --early build/mpe_tile/place.odb --out $out/early_mpe_tile -j 4
-  step flow_mpe make pdn-mpe
+  step flow_mpe make pdn-mpe MPE_TILE_ABSTRACT=early
   step early_mpe signoff run signoff/mpe.toml --early build/mpe/synth.v -D tile_views=build/mpe_tile/early --out $out/early_mpe -j 4
-  step floorplan_check make check-floorplan
+  step floorplan_check make check-floorplan MPE_TILE_ABSTRACT=early
 }
 
 step model_tests python3 model/test_model.py

@@ -6,7 +6,7 @@ set_thread_count 8
 
 read_db $build_dir/place.odb
 read_liberty_corner SS
-read_liberty $tile_early_liberty
+read_liberty $tile_place_liberty
 foreach path $sram_liberty {
   read_liberty $path
 }

@@ -9,13 +9,19 @@ set abc_delay_target 900
 set hard_blocks {mpe_tile}
 set planned_cells 18000
 
-# Hardened tile. Floorplan and placement take the views of the placed tile, and the stages
-# from the clock tree on those of the routed tile. Both have the same outline and pins.
+# Hardened tile. Every stage reads the views of the routed tile. MPE_TILE_ABSTRACT=early gives
+# floorplan, placement and scan those of the placed tile, with the same outline and pins, so that
+# CI reaches the top's floorplan without routing the tile.
 set tile_master mpe_tile
-set tile_lef build/mpe_tile/early/mpe_tile.lef
-set tile_early_liberty build/mpe_tile/early/mpe_tile_ss.lib
+set tile_view_dir build/mpe_tile
+if {[info exists ::env(MPE_TILE_ABSTRACT)] && $::env(MPE_TILE_ABSTRACT) eq "early"} {
+  set tile_view_dir build/mpe_tile/early
+}
+set tile_lef $tile_view_dir/mpe_tile.lef
+set tile_place_liberty $tile_view_dir/mpe_tile_ss.lib
 foreach corner {SS TT FF} {
   set tile_liberty($corner) build/mpe_tile/mpe_tile_[string tolower $corner].lib
+  set tile_liberty_min($corner) build/mpe_tile/mpe_tile_[string tolower $corner]_min.lib
 }
 
 # srams, typical views only
