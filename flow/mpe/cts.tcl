@@ -166,7 +166,9 @@ foreach entry $sram_pins {
 join_regions $block
 detailed_placement
 estimate_parasitics -placement
-repair_clock_nets
+# The builder can leave a far register on a leaf (92 um across, 113 ps of slew at TT in sign-off
+# run S11), so clock wires are split at 40 um.
+repair_clock_nets -max_wire_length 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
