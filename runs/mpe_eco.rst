@@ -282,7 +282,8 @@ hold is on the gather's response-valid scan path. Flat timing of M8 on S11's and
     hold -99.1, shift FF setup 5749.7 hold -85.6 (ps)
 
 The boundary hold is again worse flat than in the top's own timing through the tile's Liberty (-99.1 ps against
--13.7 ps at the worst endpoints), which points at the tile views' clock arrival at its output registers.
+-13.7 ps at the worst endpoints). The cause, found after this record was first written, is the views' clock-to-output
+arcs, which hold only the latest arrival (runs/mpe_m9.rst).
 
 Left for the next pass, in this order: the three-stage reset synchronizers (commit e9cc1a4) call for a new synthesis
 of the top, which should then be built on the routed tile's LEF, with CI keeping the placed one. The static drop

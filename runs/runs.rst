@@ -355,9 +355,31 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0
      - 52,577
      - 7,978
+   * - M9
+     - mpe
+     - 5918812, tile views of T10 with min views
+     - synthesis to ECO repair (flow at 340c9c5), routed tile's LEF, grid with M7 and M8 doubled; reroute after the ECO not finished at the time of this row
+     - -40.1
+     - -102
+     - -27.8 SS
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - S12
+     - mpe_tile
+     - 5918812
+     - sign-off of T10 rebuilt on the flow of e95e80a, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +4.7 FF
+     - 0
+     - 0
+     - 52,842
+     - 8,065
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11). T4's slack is from global route
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12). T4's slack is from global route
 with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
 off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.

@@ -23,10 +23,10 @@ mpe,wire_length_um,2.08745e+06
 mpe_tile,bench_cycles,54680
 mpe_tile,bench_edges_per_kcycle,410.7
 mpe_tile,bench_rate128_edges_per_kcycle,379.3
-mpe_tile,bench_rate1_edges_per_kcycle,283.3
+mpe_tile,bench_rate1_edges_per_kcycle,283.5
 mpe_tile,bench_rate64_edges_per_kcycle,396.9
 mpe_tile,bench_stream_end_ns,49079.1
-mpe_tile,bench_stream_start_ns,8023.2
+mpe_tile,bench_stream_start_ns,8024.1
 mpe_tile,cell_area_um2,8065.28
 mpe_tile,core_area_um2,14020.4
 mpe_tile,die_area_um2,14567.7
@@ -34,7 +34,7 @@ mpe_tile,excepted_endpoints,0
 mpe_tile,exceptions,2
 mpe_tile,hold_slack_ns,0.004679
 mpe_tile,period_ns,0.938
-mpe_tile,power_mw,25.9596
+mpe_tile,power_mw,25.9598
 mpe_tile,setup_slack_ns,0.033382
 mpe_tile,synth_cells,46210
 mpe_tile,timed_endpoints,33444
