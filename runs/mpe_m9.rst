@@ -139,3 +139,25 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit e95e80a, with an empty HOME, passed all 11 steps.
+
+State at the end of this pass
+-----------------------------
+
+M9's ECO was routing the whole die again when this record was written, so M9 has no final database, sign-off run or
+flat timing yet. Its route stage had made no repair after global routing (the setup gate), so the extracted wires
+carried long unbuffered nets. On them the worst path ran from the node port's one-hot select out to the AND-OR gates
+near the message banks and back::
+
+    u_node_port.read_select[3]_reg/QN                      66.4 ps
+    place37229/Y (BUFx12f)        25.7 fF                 214.4
+    u_node_port._3540_/Y (AO22x2)                          55.3
+    place36225/Y (BUFx12f)        34.9 fF                 447.0
+    u_node_port.node_rsp_rdata[31]_reg/D                 -357.3 ps slack (route.spef, SS)
+
+The ECO's slew repair (3,105 nets) and setup repair took this to -40.1 ps. If the final database still misses there,
+a register at each message bank's read data, like the gather's, would take the distance out of the cycle at the cost
+of one cycle of node-port read latency, which doc/interface.rst would then state.
+
+Next, in this order: finish M9 from its ECO stage (the stamps rebuild only what is missing), run
+``signoff run signoff/mpe.toml --record`` on it with the tile's S12, flat timing, check-targets and
+check-floorplan-final, and update the pending rows from those runs.
