@@ -138,9 +138,10 @@ A row whose test has not yet run says so.
      - The top's IR-drop run had no load for the eight tiles, which hold most of the cells.
      - serious
      - The top's static drop run applies each tile's power from its own run on the workload (the sign-off default
-       for a hardened block), spread over its M5 pins.
+       for a hardened block), applied at the middle of each of its M5 pins.
      - top sign-off run ``ir`` with the tiles' loads: 5.35% on VDD and 5.48% on VSS at the spine's SRAMs (sign-off
-       run S9), against 2.5%. The tile's own drop is 0.29% (sign-off run S8).
+       run S9), 5.90% and 5.58% (S11), against 2.5%; with M7 and M8 doubled, 3.71% and 3.28% on M8's layout
+       (runs/mpe_m9.rst). The tile's own drop is 0.29% (sign-off run S8).
    * - DR-19
      - Found by the bench: with one-edge groups the engine retires 283 edges per 1000 cycles. The flush writes a
        group's four words one after another through the scatter crossbar, about 27 cycles a group, more than the 19
