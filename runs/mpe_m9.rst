@@ -30,7 +30,10 @@ clock-to-output arc. write_timing_model writes the latest arrival of each output
 corner, with every clock-to-output arc lowered to its earliest arrival (scripts/min_liberty.py, which fails unless
 the written arc equals the measured latest within 1 ps), and the top's stages read it with ``read_liberty -min``
 after the plain view. On M8's database the top then reads -113.7 ps (SS) and -93.1 ps (FF) on that endpoint, against
-flat timing's -99.1 and -85.6 ps, and 93 tile-output hold misses at SS. The sign-off command reads one Liberty file
+flat timing's -99.1 and -85.6 ps, and 93 tile-output hold misses at SS. The views are still written with an ideal clock
+edge at the tile's clock pin, where the top has 48 to 80 ps of slew, so the min view reads 14.6 ps (SS) and 7.5 ps
+(FF) more pessimistic than flat timing on that endpoint, and the input hold arcs, which carry no derate, about 24 ps
+optimistic at FF. The sign-off command reads one Liberty file
 for each macro, so its own timing of the top still takes the latest arrival for hold, and flat timing remains the
 check of the boundary.
 
