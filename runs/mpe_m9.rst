@@ -147,7 +147,10 @@ State at the end of this pass
 -----------------------------
 
 M9's ECO was routing the whole die again when this record was written, so M9 has no final database, sign-off run or
-flat timing yet. Its route stage had made no repair after global routing (the setup gate), so the extracted wires
+flat timing yet. Its global route had run for two hours in one thread without ending, against 68 minutes for the
+route stage's global route of the same die, and its log is written only when the stage ends, so its overflow was
+not read. A global route of the ECO that runs this long points at overflow after the repair's 2,482 new buffers, and
+the next pass should read its congestion before the detailed route. Its route stage had made no repair after global routing (the setup gate), so the extracted wires
 carried long unbuffered nets. On them the worst path ran from the node port's one-hot select out to the AND-OR gates
 near the message banks and back::
 
