@@ -290,7 +290,8 @@ the half. The feature words of an atom are:
 
 Every read gets exactly one response, in request order, on ``node_rsp_*``. Writes get no response. The response data
 is held until ``node_rsp_ready``. The latency is not fixed, and requests may be sent back to back; the port lowers
-``node_req_ready`` when its response buffer would overflow.
+``node_req_ready`` when its response buffer would overflow. A response is valid four cycles after its request is
+accepted at the earliest, and with ``node_rsp_ready`` held high the port accepts a read in every cycle.
 
 ``node_req_ready`` is low while a layer runs (``busy`` = 1), from the cycle in which the layer start takes effect
 until ``busy`` falls, and while the compute domain is in reset. A request accepted before the start takes effect is

@@ -473,7 +473,8 @@ Block
 The south row of tiles stands in R0 and the north row in MX, so that every tile's spine edge faces the spine. Tile t
 is in column t mod 4 from the west and row t / 4, the south row first. Column k of the spine holds message banks k and
 k+4, feature banks k and k+4, and the queues of tiles k and k+4. The macros stand in facing pairs, one in MY and one
-in R0, around a 10 um channel that holds both macros' pins. Each queue sits at the end of its stack nearer to the tile
+in R0, around a 10 um channel that holds both macros' pins. A node-update read is registered in the column of its bank
+before it travels to the port at the centre, since the far banks lie up to 340 um from the port. Each queue sits at the end of its stack nearer to the tile
 it feeds. The coefficient SRAM, the feeder, the control and the ring node sit at the centre of the spine, and the bus
 edge registers in regions in the edge columns, each bit on the M4 track of the tile pin that it feeds. The input
 registers of the edge stream and of the node-update port stand in regions of the pin bands under their pins, so that
