@@ -17,6 +17,7 @@ module mpe_tb;
   localparam int  BEAT_LIMIT   = 20480;
   localparam int  RING_TIMEOUT = 200;
   localparam real DRIVE_DELAY  = 0.2;
+  localparam int  NODE_LATENCY = 4;
 
   // beats on ring_in, as the receiver classifies them
   localparam logic [2:0] RING_NONE        = 3'd0;
@@ -368,6 +369,7 @@ module mpe_tb;
     logic [127:0] expected;
     logic         known;
     logic [1:0]   layer;
+    longint       accepted;
   } node_read_t;
 
   node_request_t node_queue [$];
@@ -380,9 +382,28 @@ module mpe_tb;
   int            node_mismatches = 0;
   bit            node_release_watch = 1'b0;
   longint        node_release_cycle = 0;
+  bit            node_response_shown = 1'b0;
+  int            node_early_responses = 0;
+  bit            node_timing_log = 1'b0;
+  longint        node_accept_log [$];
+  longint        node_latency_log [$];
 
   always @(posedge clk) begin
     if (compute_armed) begin
+      if (node_rsp_valid && !node_response_shown && reads_pending.size() > 0) begin
+        longint latency;
+        latency = cycle - reads_pending[0].accepted;
+        if (node_timing_log)
+          node_latency_log.push_back(latency);
+        if (latency < NODE_LATENCY) begin
+          node_early_responses++;
+          if (node_early_responses <= 10)
+            fail($sformatf("message word %0d read in cycle %0d answered in cycle %0d, %0d cycles later, below %0d",
+                           reads_pending[0].address, reads_pending[0].accepted, cycle, latency, NODE_LATENCY));
+          else
+            errors++;
+        end
+      end
       if (node_rsp_valid && node_rsp_ready && reads_pending.size() > 0) begin
         node_read_t read;
         read = reads_pending.pop_front();
@@ -409,11 +430,15 @@ module mpe_tb;
           node_release_watch = 1'b0;
           node_release_cycle = cycle;
         end
-        if (!request.write)
+        if (!request.write) begin
           reads_pending.push_back({request.address, expected_image[request.address],
                                    image_known && int'(request.address[10:2]) != image_skip_atom,
-                                   2'(image_layer)});
+                                   2'(image_layer), cycle});
+          if (node_timing_log)
+            node_accept_log.push_back(cycle);
+        end
       end
+      node_response_shown = node_rsp_valid && !node_rsp_ready && !compute_in_reset;
     end
     if (!node_req_valid || node_req_ready) begin
       if (node_queue.size() > 0 && !chance(node_gap_percent)) begin
@@ -445,10 +470,49 @@ module mpe_tb;
     node_drain("feature writes");
   endtask
 
+  // Without gaps and stalls the reads go out as one burst from an idle port. The port must take one read in every
+  // cycle, and answer the first exactly NODE_LATENCY cycles after it was taken.
   task automatic read_messages(input int words);
+    bit timed;
+    longint span;
+    int late;
+    timed = node_gap_percent == 0 && node_stall_percent == 0;
+    if (timed) begin
+      node_drain("requests before the message reads");
+      repeat (8) @(posedge clk);
+      node_accept_log.delete();
+      node_latency_log.delete();
+      node_timing_log = 1'b1;
+    end
     for (int i = 0; i < words; i++)
       node_queue.push_back({1'b0, 11'(i), 128'd0});
     node_drain("message reads");
+    if (!timed)
+      return;
+    node_timing_log = 1'b0;
+    if (node_accept_log.size() != words || node_latency_log.size() != words) begin
+      fail($sformatf("burst of %0d message reads: %0d taken and %0d answered", words, node_accept_log.size(),
+                     node_latency_log.size()));
+      return;
+    end
+
+    // one read per cycle
+    span = node_accept_log[words - 1] - node_accept_log[0] + 1;
+    if (span != words) begin
+      late = 1;
+      while (late < words - 1 && node_accept_log[late] == node_accept_log[late - 1] + 1)
+        late++;
+      fail($sformatf("burst of %0d message reads taken in %0d cycles, %0d to %0d; read %0d not taken until %0d",
+                     words, span, node_accept_log[0], node_accept_log[words - 1], late, node_accept_log[late]));
+    end
+
+    // latency from an idle port
+    if (node_latency_log[0] != NODE_LATENCY)
+      fail($sformatf("read taken from an idle port in cycle %0d answered in cycle %0d, %0d cycles later, not %0d",
+                     node_accept_log[0], node_accept_log[0] + node_latency_log[0], node_latency_log[0],
+                     NODE_LATENCY));
+    $display("message reads: %0d words taken in cycles %0d to %0d, the first answered %0d cycles after it was taken",
+             words, node_accept_log[0], node_accept_log[words - 1], node_latency_log[0]);
   endtask
 
   // ring master and receiver
