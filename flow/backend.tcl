@@ -114,6 +114,35 @@ proc join_regions {block} {
   }
 }
 
+# each cell's place and master, to find what repair changes
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# Only new and resized cells move: the rest is locked while they are legalized. Hold buffers
+# on the top's routes over the tiles land up to 43 um from the nearest row.
+proc legalize_changed {block places_before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+        && [dict get $places_before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_regions $block
+  detailed_placement -max_displacement {2000 400}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 # Clock pins must see a sharp edge (60 ps at TT), so a clock buffer that drives a net whose
 # sinks see more than 65 ps at SS is made the largest, and since the wire's resistance rules
 # a spread net, its sinks are split into clusters no wider than 40 um: the cluster nearest

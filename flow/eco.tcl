@@ -45,7 +45,7 @@ foreach corner {SS FF} {
 }
 set before [slack_lines {SS FF}]
 
-# Each net's pins and each cell's place and master, to find what repair changes.
+# each net's pins, to find what repair changes
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -56,13 +56,6 @@ proc net_pins {block} {
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
-}
-proc cell_places {block} {
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $places
 }
 
 # Run S6 had 95 scan-enable pins within 15 um behind one BUFx24, fed through 1 kohm of thin
@@ -173,23 +166,7 @@ if {$reroute_all} {
 }
 repair_timing -hold -hold_margin $hold_margin
 
-# Only new and resized cells move: the rest is locked while they are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-      && [dict get $places_before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# Hold buffers on the top's routes over the tiles land up to 43 um from the nearest row.
-join_regions $block
-detailed_placement -max_displacement {2000 400}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $places_before
 
 # a net whose pins changed or moved is routed again
 set pins_after [net_pins $block]

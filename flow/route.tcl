@@ -54,14 +54,11 @@ set global_slack [slack_lines {SS FF}]
 
 # Repair once more on the routed wires, within the global routes. Each repeater then makes
 # the router count the overflow of every gcell again, so on the top's die (225,000 um2) one
-# net's repair ran for over 20 minutes (run M6). Above 50,000 um2 the repair is left to the
-# ECO on the extracted wires, and only the overflow holds back detailed routing: the top's
-# routes over the tiles left -406 ps at SS before any repair, mostly weak drivers on long
-# wires, which repair_design mends.
+# net's repair ran for over 20 minutes (run M6).
 set die [$block getDieArea]
 set die_um2 [expr {[microns $block [$die dx]] * [microns $block [$die dy]]}]
 set repair_here [expr {$die_um2 < 50000}]
-set setup_floor [expr {$repair_here ? -20 : -inf}]
+set setup_floor [expr {$repair_here ? -20 : -150}]
 set repaired 0
 if {$repair_here && $overflow eq "0" && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
   global_route -start_incremental
@@ -76,6 +73,32 @@ if {$repair_here && $overflow eq "0" && ([sta::worst_slack -max] < 0 || [sta::wo
   estimate_parasitics -global_routing
   set repaired 1
 }
+
+# Above 50,000 um2 the repair times the first route's wires, with placement estimates for the
+# nets that it makes or changes, and the whole die is routed again once the new and resized
+# cells are legal. Run M9 went to detailed routing unrepaired at -577 ps (SS), mostly weak
+# drivers on long wires over the tiles, and its ECO had 3,105 slew misses to mend on the
+# extracted wires. The ECO then mends what is left, so detailed routing starts from -150 ps.
+set reroute_seconds 0
+if {!$repair_here && $overflow eq "0" && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
+  set places_before [cell_places $block]
+  est::set_parasitics_src placement
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -repair_tns 100
+  }
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin 8
+  legalize_changed $block $places_before
+
+  set start [clock seconds]
+  file delete $report_dir/route_congestion_repair.rpt
+  global_route -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion_repair.rpt
+  set overflow [overflow_markers $report_dir/route_congestion_repair.rpt]
+  set reroute_seconds [expr {[clock seconds] - $start}]
+  estimate_parasitics -global_routing
+  set repaired 1
+}
 set repaired_slack [slack_lines {SS FF}]
 write_db $build_dir/groute.odb
 
@@ -83,7 +106,7 @@ set lines [concat \
   [list "global route on $min_layer-$max_layer, $global_seconds s" "overflow_gcells $overflow"] \
   $global_slack \
   [list "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" \
-  "repair after global route $repaired"] $repaired_slack]
+  "repair after global route $repaired" "second global route $reroute_seconds s"] $repaired_slack]
 write_summary $report_dir/groute.txt $lines
 
 # detailed routing only from a clean global route with setup nearly met

@@ -73,4 +73,8 @@ set test_controls {scan_en}
 # Clocks run on M4 to M7, whose wires the tree's estimate assumed. M2 to M5 end at the tiles'
 # edges, so the crossbar and bus runs over the tiles take M6 and M7.
 set clock_layers M4-M7
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+# The crossing routes overflow M4 at the inner macro columns. With 0.2 on M4 and 0.1 on M6 and
+# M7, run M9's global route took 68 minutes and 27 rounds of rip-up, and detoured over the tiles
+# on M7. With these, its placement routed without overflow in 10 rounds (8 minutes on one
+# thread) and with 15% less wire.
+set route_adjustments {M2 0.4 M3 0.2 M4 0.05 M5 0.1 M6 0 M7 0}
