@@ -126,6 +126,28 @@ proc split_crowded_net {block name max_sinks} {
   return $clones
 }
 
+# Hold repair leaves a few endpoints short in every round (RSZ-0064): run M10's tree left
+# u_feeder.in_data[63] at -71 ps (SS) behind a port buffer with a second load. Each endpoint
+# still short gets hold buffers of its own at its pin, one at a time, while its setup has
+# room for one more (an HB4xp67 at RVT takes about 73 ps at SS).
+proc patch_hold {margin} {
+  set patched 0
+  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+  set names [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
+  foreach name $names {
+    for {set step 0} {$step < 8} {incr step} {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_min] >= $margin || [get_property $pin slack_max] < 100} {
+        break
+      }
+      set buffer hold_patch$patched
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name $buffer -net_name ${buffer}_net
+      incr patched
+    }
+  }
+  return $patched
+}
+
 # Slew and capacitance are repaired on the extracted wires, hold 8 ps past zero at both
 # corners, since flat timing at the top takes a few ps of the tile's hold, and setup only
 # where it fails.
@@ -165,6 +187,7 @@ if {$reroute_all} {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 }
 repair_timing -hold -hold_margin $hold_margin
+set hold_patched [patch_hold $hold_margin]
 
 legalize_changed $block $places_before
 
@@ -267,5 +290,5 @@ global_connect
 write_db $build_dir/eco.odb
 
 set lines [concat [list "before the ECO, extracted"] $before $eco_global [list \
-  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"]]
+  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "hold_buffers_patched $hold_patched" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"]]
 write_summary $report_dir/eco.txt $lines
