@@ -23,21 +23,9 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The router's incremental mode reroutes the changed nets within the standing global routes.
-# On the top's die (225,000 um2) that mode stayed in rip-up for over 52 minutes after the
-# 2,107 buffers of run M6's repair, so above 50,000 um2 the whole die is routed again from a
-# new global route after the repair.
-set die [$block getDieArea]
-set reroute_all [expr {[microns $block [$die dx]] * [microns $block [$die dy]] >= 50000}]
-
-# The kit's hold buffers do the work of three plain buffers in hold repair. Run M7 showed that
-# repair_design takes them for long wires too when it times a new net without its wire: its
-# worst path after the reroute ran through three HB1xp67 at 640 to 810 ps of slew. On the
-# whole-die path they are freed only for hold repair, and the repair's new nets carry wires
-# estimated from their placement, while every other net keeps its extracted wire.
-if {!$reroute_all} {
-  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-}
+# The kit's hold buffers do the work of three plain buffers in hold repair. The router's
+# incremental mode gives every new net its wire, so repair_design times them with it.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
 # wires of the routed database, extracted in a session of their own
 foreach corner {SS FF} {
@@ -157,9 +145,10 @@ set places_before [cell_places $block]
 set slow_drivers [slow_clock_drivers]
 set slow_enables [slow_enable_drivers 250]
 
-if {!$reroute_all} {
-  global_route -start_incremental
-}
+# The changed nets are rerouted within the standing global routes. On the top's die (225,000
+# um2) that stayed in rip-up for over 52 minutes after the 2,107 buffers of run M6's repair,
+# with the global-route adjustments from before commit fed87be.
+global_route -start_incremental
 
 # Clock leaves that still see a slow edge on the extracted wires
 lassign [repair_clock_slew $block $slow_drivers] clock_resized clock_cloned
@@ -170,21 +159,11 @@ foreach name $slow_enables {
   incr enables_split [split_crowded_net $block $name 32]
 }
 
-# Placement estimates for the nets that repair makes or changes, set only now: a full
-# estimate would replace the extracted wires, and after one the clones above stop repair
-# with EST-0104.
-if {$reroute_all} {
-  est::set_parasitics_src placement
-}
-
-# The full reroute moves each net's slew by a few percent, so slew and capacitance are
-# repaired with a margin of 10%.
+# The reroute moves each net's slew by a few percent, so slew and capacitance are repaired
+# with a margin of 10%.
 repair_design -slew_margin 10 -cap_margin 10
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
-}
-if {$reroute_all} {
-  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 }
 repair_timing -hold -hold_margin $hold_margin
 set hold_patched [patch_hold $hold_margin]
@@ -232,63 +211,46 @@ proc destroy_signal_wires {block} {
   return $count
 }
 set rerouted 0
-set eco_global {}
-if {$reroute_all} {
-  set rerouted [destroy_signal_wires $block]
-  # the router writes its congestion report only where gcells overflow, one marker each
-  set congestion_report $report_dir/eco_congestion.rpt
-  file delete $congestion_report
-  set start [clock seconds]
-  global_route -allow_congestion -congestion_report_file $congestion_report
-  set overflow 0
-  if {[file exists $congestion_report]} {
-    set overflow [regexp -all -line {^\s*violation type:} [file_text $congestion_report]]
-  }
-  estimate_parasitics -global_routing
-  set eco_global [concat [list "global route of the whole die, [expr {[clock seconds] - $start}] s" \
-    "overflow_gcells $overflow"] [slack_lines {SS FF}]]
-  # Detailed routing only from a clean global route. Repair within the global routes does not
-  # finish on this die, so what the new route leaves of setup is mended on the routed database
-  # after extraction, and routing goes on down to -250 ps at SS (run M8 left -203 ps).
-  set worst_setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
-  if {$overflow ne "0" || $worst_setup < -250} {
-    write_summary $report_dir/eco.txt [concat [list "before the ECO, extracted"] $before $eco_global]
-    write_db $build_dir/eco_groute.odb
-    puts "eco: overflow $overflow, setup $worst_setup ps at SS after the new global route; no detailed route"
-    exit 1
-  }
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-} else {
-  foreach net [$block getNets] {
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $moved [[$iterm getInst] getName]]} {
-          set changed 1
-          break
-        }
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
       }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-  # Routing only the changed nets stopped on a pin without an access point on a net that it
-  # had not touched (DRT-1231), so every signal net is routed again along the new guides.
-  # Where the repair changed nothing, the routed wires stand.
-  if {$rerouted > 0 || [dict size $moved] > 0} {
+# On the tile, routing only the changed nets stopped on a pin without an access point on a net
+# that it had not touched (DRT-1231), so every signal net is routed again along the new guides.
+# Detailed routing of every net on the top's die took over an hour (run M10), so there only the
+# changed nets are routed, and every net only where that stops. Where the repair changed
+# nothing, the routed wires stand.
+set die [$block getDieArea]
+set changed_only [expr {[microns $block [$die dx]] * [microns $block [$die dy]] >= 50000}]
+set routed_all 0
+if {$rerouted > 0 || [dict size $moved] > 0} {
+  if {!$changed_only || [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+    if {$changed_only} {
+      puts "eco: routing the changed nets stopped: $message"
+    }
     destroy_signal_wires $block
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    set routed_all 1
   }
 }
 global_connect
 
 write_db $build_dir/eco.odb
 
-set lines [concat [list "before the ECO, extracted"] $before $eco_global [list \
-  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "hold_buffers_patched $hold_patched" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"]]
+set lines [concat [list "before the ECO, extracted"] $before [list \
+  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "hold_buffers_patched $hold_patched" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "all_nets_routed $routed_all" "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"]]
 write_summary $report_dir/eco.txt $lines
