@@ -159,6 +159,16 @@ foreach name $slow_enables {
   incr enables_split [split_crowded_net $block $name 32]
 }
 
+# On the top's die the nets that repair makes or changes are timed with placement estimates,
+# set only now: a full estimate would replace the extracted wires, and after one the clones
+# above stop repair with EST-0104. Without them run M10's ECO timed 885 new buffers' nets
+# without wires (EST-0027).
+set die [$block getDieArea]
+set large_die [expr {[microns $block [$die dx]] * [microns $block [$die dy]] >= 50000}]
+if {$large_die} {
+  est::set_parasitics_src placement
+}
+
 # The reroute moves each net's slew by a few percent, so slew and capacitance are repaired
 # with a margin of 10%.
 repair_design -slew_margin 10 -cap_margin 10
@@ -234,12 +244,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # Detailed routing of every net on the top's die took over an hour (run M10), so there only the
 # changed nets are routed, and every net only where that stops. Where the repair changed
 # nothing, the routed wires stand.
-set die [$block getDieArea]
-set changed_only [expr {[microns $block [$die dx]] * [microns $block [$die dy]] >= 50000}]
 set routed_all 0
 if {$rerouted > 0 || [dict size $moved] > 0} {
-  if {!$changed_only || [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-    if {$changed_only} {
+  if {!$large_die || [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+    if {$large_die} {
       puts "eco: routing the changed nets stopped: $message"
     }
     destroy_signal_wires $block
