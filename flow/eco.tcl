@@ -159,15 +159,11 @@ foreach name $slow_enables {
   incr enables_split [split_crowded_net $block $name 32]
 }
 
-# On the top's die the nets that repair makes or changes are timed with placement estimates,
-# set only now: a full estimate would replace the extracted wires, and after one the clones
-# above stop repair with EST-0104. Without them run M10's ECO timed 885 new buffers' nets
-# without wires (EST-0027).
+# The nets that repair makes are timed without wires (EST-0027) until they are routed, and the
+# threshold swaps after extraction mend what that hides. Placement estimates for them, set
+# here, stopped the top's setup repair within the incremental routes (GRT-0703, run M10).
 set die [$block getDieArea]
 set large_die [expr {[microns $block [$die dx]] * [microns $block [$die dy]] >= 50000}]
-if {$large_die} {
-  est::set_parasitics_src placement
-}
 
 # The reroute moves each net's slew by a few percent, so slew and capacitance are repaired
 # with a margin of 10%.
