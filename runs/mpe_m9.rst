@@ -164,6 +164,6 @@ The ECO's slew repair (3,105 nets) and setup repair took this to -40.1 ps. If th
 a register at each message bank's read data, like the gather's, would take the distance out of the cycle at the cost
 of one cycle of node-port read latency, which doc/interface.rst would then state.
 
-Next, in this order: finish M9 from its ECO stage (the stamps rebuild only what is missing), run
-``signoff run signoff/mpe.toml --record`` on it with the tile's S12, flat timing, check-targets and
-check-floorplan-final, and update the pending rows from those runs.
+M9 ends here. It was not taken on from its ECO: the next pass found the cause of its slow global routes in the
+router's layer adjustments, and registered the node port's read in the spine's columns, and run M10
+(runs/mpe_m10.rst) builds the top again on both changes.

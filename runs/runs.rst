@@ -358,7 +358,7 @@ cells, taps, tree and repair buffers included, fill left out.
    * - M9
      - mpe
      - 5918812, tile views of T10 with min views
-     - synthesis to ECO repair (flow at 340c9c5), routed tile's LEF, grid with M7 and M8 doubled; reroute after the ECO not finished at the time of this row
+     - synthesis to ECO repair (flow at 340c9c5), routed tile's LEF, grid with M7 and M8 doubled; left at its ECO, whose reroute of the whole die had not ended after two hours
      - -40.1
      - -102
      - -27.8 SS
@@ -377,9 +377,20 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0
      - 52,842
      - 8,065
+   * - M10
+     - mpe
+     - 3e39df4, tile views of T10 with min views
+     - synthesis to detailed route (flow at fed87be): column registers in the node port, lighter global-route adjustments, repair at global route and a second global route; figures of the second global route
+     - -103.5
+     - -2,464
+     - -79.8 SS
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12). T4's slack is from global route
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10). T4's slack is from global route
 with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
 off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.

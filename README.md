@@ -13,24 +13,26 @@ and all 25 SRAM macros.
 ![mpe routed, run M8: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m8.png)
 
 The design is not signed off as a whole. The tile is signed off: whole `signoff run`s of it (sign-off runs S8, S10
-and S12, on run T10 and its rebuilds) end in SIGNOFF PASS, the latest at commit e95e80a. The top has been through GDS
-and two whole sign-off runs. The latest, S11 on run M8, ends in SIGNOFF OPEN with 22 checks passed and seven open
-items, each in signoff/pending. Run M9 builds the top again from synthesis on the RTL of commit 5918812 (three-stage
-reset synchronizers and two fanout fixes), the routed tile's views and a denser grid; runs/mpe_m9.rst records how far
-it got, and it has no sign-off run yet.
+and S12, on run T10 and its rebuilds) end in SIGNOFF PASS, the latest at commit e95e80a, and its back end rebuilt on
+the flow of commit edcd643 gives the same files. The top has been through GDS and two whole sign-off runs. The latest,
+S11 on run M8, ends in SIGNOFF OPEN with 22 checks passed and seven open items, each in signoff/pending. Run M9 was
+left at its ECO (runs/mpe_m9.rst). Run M10 builds the top again on the RTL of commit 3e39df4, which registers the
+node port's reads in the spine's columns, and on a route stage that repairs at global route; runs/mpe_m10.rst
+records how far it got, and it has no sign-off run yet.
 
 ## Targets and results
 
 Figures are from the runs named in runs/runs.rst: the tile's from run T10 (its rebuilds at commits af4b3bb and
 340c9c5 gave the same DEF, netlist, GDS, LEF and Liberty) and its sign-off run S12 at commit e95e80a, and the top's
-from run M8 (flow at commit 69a5f75, RTL of commit 6959838) and its sign-off run S11 at commit 9c2154f, with run M9's
-figures (flow at commit 340c9c5, RTL of commit 5918812) where named.
+from run M8 (flow at commit 69a5f75, RTL of commit 6959838) and its sign-off run S11 at commit 9c2154f, with runs M9
+(flow at commit 340c9c5, RTL of commit 5918812) and M10 (flow at commit fed87be to the ECO, RTL of commit 3e39df4)
+where named.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +33.4 ps at SS, hold +4.7 ps at FF, both modes | sign-off runs S8, S10 |
-| compute clock, top | 938 ps | setup -80.9 ps at SS (148 endpoints), hold -13.7 ps at FF; M9 after its ECO repair: -40.1 ps, hold -27.8 ps at SS | sign-off run S11; run M9 |
-| routing, top | no overflow, no DRC | no overflow, no router violation, DRC passes; 1 LVS short | sign-off run S11 |
+| compute clock, top | 938 ps | setup -80.9 ps at SS (148 endpoints), hold -13.7 ps at FF; M10 at its second global route: -103.5 ps, hold -79.8 ps at SS | sign-off run S11; run M10 |
+| routing, top | no overflow, no DRC | no overflow, no router violation, DRC passes; 1 LVS short; M10 routed without overflow or router violation | sign-off run S11; run M10 |
 | throughput | at least 400 edges per 1000 cycles on the workload | 410.7, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` |
 | throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.3 (one edge a group) | bench; DR-2, DR-19 open |
 | bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S10, S11 |
@@ -58,22 +60,26 @@ Open, each in signoff/pending with its figure (runs/mpe_eco.rst has the causes):
 
 - The top's timing: setup -80.9 ps at SS, hold -13.7 ps at FF, clock slew 112.6 ps at TT against 60 ps, and 1,168
   pins over the data slew limit (S11). Flat timing of M8 finds -99.1 ps of hold at the tiles' outputs, which the
-  tile's latest-only clock-to-output arcs hid from the top; the top reads min views of the tile from M9 on. In M9 the
-  node port's read from the far message banks binds setup.
+  tile's latest-only clock-to-output arcs hid from the top; the top reads min views of the tile from M9 on. M10's
+  second global route stands at -103.5 ps setup and -79.8 ps hold at SS, before its ECO. The edge-stream input
+  registers' hold from the pins binds, since the register tree spreads over 212 ps at SS.
 - The top's static drop, 5.90% and 5.58% against 2.5% in S11. The doubled M7 and M8 straps of M9 take M8's layout to
   3.71% and 3.28%, and the tiles' pins are the worst points left.
-- The macros check and the LVS short of S11 came from the placed tile's LEF; M9 is made on the routed tile's.
-- The crossings check rejects the two-stage reset synchronizers of M8. M9 is built from the three-stage RTL.
+- The macros check and the LVS short of S11 came from the placed tile's LEF; M9 and M10 are made on the routed tile's.
+- The crossings check rejects the two-stage reset synchronizers of M8. M9 and M10 are built from the three-stage RTL.
+- The top's ECO now routes only the changed nets, within the standing global routes, and times the nets that its
+  repair makes without wires until they are routed (EST-0027); placement estimates there stopped its setup repair
+  (GRT-0703). The threshold swaps after extraction are left to mend what that hides.
 - The sign-off command reads one Liberty file a macro, so its top timing takes the tile's latest clock-to-output for
   hold too, and flat timing (`make flat-timing`) is the check of the boundary.
 - A `make signoff` from a clean checkout, and the engine's rate on batches of very small or of 128-edge groups
   (DR-2, DR-19).
 
-RTL freeze is not declared: the RTL changed after the last signed layout (commits e9cc1a4 and 5918812), and M9 has
-to show that nothing more is needed. The tile's RTL has not changed since commit e618939, and its final figures are
+RTL freeze is not declared: the RTL changed after the last signed layout (commits e9cc1a4, 5918812 and 3e39df4), and
+M10 has to show that nothing more is needed. The tile's RTL has not changed since commit e618939, and its final figures are
 46,210 synthesized cells, 52,842 placed cells, 8,065 um2 of cells and a die of 169.67 x 85.86 um. The top stands at
-31,965 synthesized cells (tiles left out), 52,577 placed cells and 7,978 um2 of cells in run M8, on a die of
-734.83 x 305.91 um.
+31,965 synthesized cells (tiles left out), 52,577 placed cells and 7,978 um2 of cells in run M8, and at 32,633
+synthesized cells in run M10, on a die of 734.83 x 305.91 um.
 
 ## Using it
 
