@@ -112,3 +112,34 @@ The register tree's arrivals spread over 212.4 ps at SS (M9: 228.0 ps). The edge
 short on ``u_feeder.in_data[63]``, whose port buffer also feeds a second register. Each endpoint that hold repair
 leaves short now gets hold buffers of its own in the ECO while its setup keeps 100 ps. On the tree database, with
 placement estimates, that took hold from -71.0 to -25.6 ps at SS with setup unchanged; the rest have no setup room.
+
+ECO
+---
+
+The ECO now reroutes the changed nets within the standing global routes and detail-routes only those nets on the
+top's die. On M10's extracted wires its repair found 976 slew misses and put 885 buffers on 960 nets. Setup repair
+then started from -227.6 ps (SS, ``g_message[4].u_sram.u_macro/wd_in[53]``) and ended at +0.5 ps, but the repair's
+new nets were timed without wires (EST-0027), so that figure is optimistic. Placement estimates for them stopped the
+setup repair with GRT-0703 inside the incremental routes (commit ba335ac), and commit edcd643 took them out again.
+Hold repair met 539 endpoints short and left -113.4 ps at ``u_feeder.in_data[63]`` with one buffer (RSZ-0064), which
+the hold patch of commit 409a890 then works on.
+
+The incremental global route ended within minutes. The detailed route of the changed nets read guides for all 60,015
+nets and left 32,428 violations after its first pass of 23 minutes, about as many as the route stage's whole route, so
+one ECO round on the top costs a detailed route of the whole die, about two hours. The session ended during that
+route, before the ECO wrote its database, so M10 has no final database, sign-off run or flat timing, and the ECO runs
+again from its start.
+
+The scan shift simulation passes on M10's scan netlist: 17 chains (16 of 4,602 to 4,604 flops through the tiles and
+the ring chain of 145), 512 bits through each with no mismatch. It was run by its script outside the stage runner,
+since the ECO held the top's stage lock, so its stage stamp is not written.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 3b92e5c, with an empty HOME, passed all 11 steps.
+
+Next: run the ECO again and take M10 through final, GDS and views, then ``signoff run signoff/mpe.toml --record``,
+flat timing, check-targets and check-floorplan-final. One ECO round costs two hours of detailed routing, so the route
+stage should leave as little as possible to it: a hold repair at global route that reaches the input registers, and a
+look at the detailed router's time against the adjustments (M9's stage took 53 minutes at the heavier ones).

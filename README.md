@@ -38,7 +38,7 @@ where named.
 | bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S10, S11 |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S10, S11 |
 | reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` |
-| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation | `make scan-sim-mpe_tile scan-sim-mpe` (run M9) |
+| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation | `make scan-sim-mpe_tile scan-sim-mpe` (runs M9, M10) |
 | tile utilization | 58% | 57.8% routed | sign-off run S8, `make check-targets` |
 | channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (run M7) |
 | bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (run M7) |
@@ -61,7 +61,8 @@ Open, each in signoff/pending with its figure (runs/mpe_eco.rst has the causes):
 - The top's timing: setup -80.9 ps at SS, hold -13.7 ps at FF, clock slew 112.6 ps at TT against 60 ps, and 1,168
   pins over the data slew limit (S11). Flat timing of M8 finds -99.1 ps of hold at the tiles' outputs, which the
   tile's latest-only clock-to-output arcs hid from the top; the top reads min views of the tile from M9 on. M10's
-  second global route stands at -103.5 ps setup and -79.8 ps hold at SS, before its ECO. The edge-stream input
+  second global route stands at -103.5 ps setup and -79.8 ps hold at SS. Its ECO was cut off in its detailed route,
+  which on the top reroutes the whole die (about two hours), and runs again from its start. The edge-stream input
   registers' hold from the pins binds, since the register tree spreads over 212 ps at SS.
 - The top's static drop, 5.90% and 5.58% against 2.5% in S11. The doubled M7 and M8 straps of M9 take M8's layout to
   3.71% and 3.28%, and the tiles' pins are the worst points left.
