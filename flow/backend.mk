@@ -27,9 +27,13 @@ cts-%: scan-%
 	    -- $(OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done
 
+# global routing with its repair, then detailed routing, each a stage of its own
 route-%: cts-%
-	@LEVEL=$* $(STAGE) $* route cts \
-	  $(FLOW_LIB) flow/$*/setup.tcl flow/backend.tcl flow/route.tcl constraints/$*.func.sdc $(CTS_VIEWS_$*) \
+	@LEVEL=$* $(STAGE) $* groute cts \
+	  $(FLOW_LIB) flow/$*/setup.tcl flow/backend.tcl flow/groute.tcl constraints/$*.func.sdc $(CTS_VIEWS_$*) \
+	  -- $(OPENROAD) flow/groute.tcl
+	@LEVEL=$* $(STAGE) $* route groute \
+	  $(FLOW_LIB) flow/$*/setup.tcl flow/route.tcl \
 	  -- $(OPENROAD) flow/route.tcl
 
 # The ECO repairs what extraction shows on the routed database and routes the change; setup

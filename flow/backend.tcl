@@ -260,3 +260,48 @@ proc repair_clock_slew {block drivers {span 40}} {
   }
   return [list $resized $cloned]
 }
+
+# Hold repair leaves a few endpoints short in every round (RSZ-0064): run M10's tree left
+# u_feeder.in_data[63] at -71 ps (SS) behind a port buffer with a second load. Each endpoint
+# still short gets hold buffers of its own at its pin, one at a time, while its setup has
+# room for one more (an HB4xp67 at RVT takes about 73 ps at SS). Each call names its buffers
+# with a prefix of its own.
+proc patch_hold {margin prefix} {
+  set patched 0
+  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+  set names [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
+  foreach name $names {
+    for {set step 0} {$step < 8} {incr step} {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_min] >= $margin || [get_property $pin slack_max] < 100} {
+        break
+      }
+      set buffer $prefix$patched
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name $buffer -net_name ${buffer}_net
+      incr patched
+    }
+  }
+  return $patched
+}
+
+# Constraints once the clock tree stands: the port budgets follow the tree, and the test
+# controls stay free so that shift paths get hold repair. scan_en is held low in function mode
+# and changes only between shift and capture at 10 ns, so its setup at 938 ps is not a path.
+# Its hold stays.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints $::sdc_func
+  foreach port $::test_controls {
+    unset_case_analysis [get_ports $port]
+  }
+  set_propagated_clock [all_clocks]
+  set_false_path -setup -from [get_ports $::test_controls]
+}
+
+# signal and clock layers, and the global router's derating of each layer's tracks
+proc set_route_layers {} {
+  set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_layers
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

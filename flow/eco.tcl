@@ -9,19 +9,10 @@ read_corners {SS FF}
 set block [ord::get_db_block]
 set report_dir $build_dir/report
 
-set ::clock_tree_built 1
-read_constraints $sdc_func
-foreach port $test_controls {
-  unset_case_analysis [get_ports $port]
-}
-set_propagated_clock [all_clocks]
-set_false_path -setup -from [get_ports $test_controls]
+read_tree_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers
 
 # The kit's hold buffers do the work of three plain buffers in hold repair. The router's
 # incremental mode gives every new net its wire, so repair_design times them with it.
@@ -114,28 +105,6 @@ proc split_crowded_net {block name max_sinks} {
   return $clones
 }
 
-# Hold repair leaves a few endpoints short in every round (RSZ-0064): run M10's tree left
-# u_feeder.in_data[63] at -71 ps (SS) behind a port buffer with a second load. Each endpoint
-# still short gets hold buffers of its own at its pin, one at a time, while its setup has
-# room for one more (an HB4xp67 at RVT takes about 73 ps at SS).
-proc patch_hold {margin} {
-  set patched 0
-  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
-  set names [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
-  foreach name $names {
-    for {set step 0} {$step < 8} {incr step} {
-      set pin [get_pins $name]
-      if {[get_property $pin slack_min] >= $margin || [get_property $pin slack_max] < 100} {
-        break
-      }
-      set buffer hold_patch$patched
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name $buffer -net_name ${buffer}_net
-      incr patched
-    }
-  }
-  return $patched
-}
-
 # Slew and capacitance are repaired on the extracted wires, hold 8 ps past zero at both
 # corners, since flat timing at the top takes a few ps of the tile's hold, and setup only
 # where it fails.
@@ -145,36 +114,46 @@ set places_before [cell_places $block]
 set slow_drivers [slow_clock_drivers]
 set slow_enables [slow_enable_drivers 250]
 
-# The changed nets are rerouted within the standing global routes. On the top's die (225,000
-# um2) that stayed in rip-up for over 52 minutes after the 2,107 buffers of run M6's repair,
-# with the global-route adjustments from before commit fed87be.
-global_route -start_incremental
-
-# Clock leaves that still see a slow edge on the extracted wires
-lassign [repair_clock_slew $block $slow_drivers] clock_resized clock_cloned
-
-# scan-enable nets near the slew limit
-set enables_split 0
-foreach name $slow_enables {
-  incr enables_split [split_crowded_net $block $name 32]
-}
-
-# The nets that repair makes are timed without wires (EST-0027) until they are routed, and the
-# threshold swaps after extraction mend what that hides. Placement estimates for them, set
-# here, stopped the top's setup repair within the incremental routes (GRT-0703, run M10).
+# On the top's die (225,000 um2 and more) one ECO round costs a detailed route of the whole
+# die: in run M10 the route of the nets that its repair changed read the guides of all 60,015
+# nets and left 32,428 violations after its first pass of 23 minutes.
+# There the route stage repairs in rounds at global route (groute.tcl), this stage measures
+# what is left on the extracted wires and changes no cell, and the threshold swaps of
+# eco_vt.tcl, which keep every wire, mend setup and hold where they can.
 set die [$block getDieArea]
 set large_die [expr {[microns $block [$die dx]] * [microns $block [$die dy]] >= 50000}]
+set clock_resized 0
+set clock_cloned 0
+set enables_split 0
+set hold_patched 0
+if {!$large_die} {
+  # The changed nets are rerouted within the standing global routes. On the top's die that
+  # stayed in rip-up for over 52 minutes after the 2,107 buffers of run M6's repair, with the
+  # global-route adjustments from before commit fed87be.
+  global_route -start_incremental
 
-# The reroute moves each net's slew by a few percent, so slew and capacitance are repaired
-# with a margin of 10%.
-repair_design -slew_margin 10 -cap_margin 10
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -repair_tns 100
+  # Clock leaves that still see a slow edge on the extracted wires
+  lassign [repair_clock_slew $block $slow_drivers] clock_resized clock_cloned
+
+  # scan-enable nets near the slew limit
+  foreach name $slow_enables {
+    incr enables_split [split_crowded_net $block $name 32]
+  }
+
+  # The nets that repair makes are timed without wires (EST-0027) until they are routed, and the
+  # threshold swaps after extraction mend what that hides. Placement estimates for them stopped
+  # the top's setup repair within the incremental routes (GRT-0703, run M10).
+  # The reroute moves each net's slew by a few percent, so slew and capacitance are repaired
+  # with a margin of 10%.
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -repair_tns 100
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  set hold_patched [patch_hold $hold_margin hold_patch]
+
+  legalize_changed $block $places_before
 }
-repair_timing -hold -hold_margin $hold_margin
-set hold_patched [patch_hold $hold_margin]
-
-legalize_changed $block $places_before
 
 # a net whose pins changed or moved is routed again
 set pins_after [net_pins $block]
@@ -216,8 +195,10 @@ proc destroy_signal_wires {block} {
   }
   return $count
 }
+# A renamed net counts as changed, so on the large die, where nothing is routed again, no wire
+# is taken.
 set rerouted 0
-foreach net [$block getNets] {
+foreach net [expr {$large_die ? {} : [$block getNets]}] {
   set name [$net getName]
   set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
   if {!$changed} {
@@ -233,19 +214,13 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
-
 # On the tile, routing only the changed nets stopped on a pin without an access point on a net
 # that it had not touched (DRT-1231), so every signal net is routed again along the new guides.
-# Detailed routing of every net on the top's die took over an hour (run M10), so there only the
-# changed nets are routed, and every net only where that stops. Where the repair changed
-# nothing, the routed wires stand.
+# Where the repair changed nothing, the routed wires stand.
 set routed_all 0
-if {$rerouted > 0 || [dict size $moved] > 0} {
-  if {!$large_die || [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-    if {$large_die} {
-      puts "eco: routing the changed nets stopped: $message"
-    }
+if {!$large_die} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+  if {$rerouted > 0 || [dict size $moved] > 0} {
     destroy_signal_wires $block
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     set routed_all 1
@@ -253,8 +228,18 @@ if {$rerouted > 0 || [dict size $moved] > 0} {
 }
 global_connect
 
+# what is left on the extracted wires where this stage changed no cell
+set left_lines {}
+if {$large_die} {
+  set hold_ends [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  set left_lines [list "cells changed 0 (die of 50,000 um2 or more)" \
+    "slew_violations [sta::max_slew_violation_count]" \
+    "capacitance_violations [sta::max_capacitance_violation_count]" \
+    "hold_endpoints_below_zero $hold_ends"]
+}
+
 write_db $build_dir/eco.odb
 
 set lines [concat [list "before the ECO, extracted"] $before [list \
-  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "hold_buffers_patched $hold_patched" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "all_nets_routed $routed_all" "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"]]
+  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "hold_buffers_patched $hold_patched" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "all_nets_routed $routed_all" "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"] $left_lines]
 write_summary $report_dir/eco.txt $lines

@@ -266,16 +266,7 @@ for {set step 0} {$step < 12} {incr step} {
 set tree_slack [slack_lines {SS FF}]
 
 # Port budgets follow the tree, so the constraints are read again now that it stands.
-set ::clock_tree_built 1
-read_constraints $sdc_func
-foreach port $test_controls {
-  unset_case_analysis [get_ports $port]
-}
-set_propagated_clock [all_clocks]
-
-# scan_en is held low in function mode and changes only between shift and capture at
-# 10 ns, so its setup at 938 ps is not a path. Its hold stays.
-set_false_path -setup -from [get_ports $test_controls]
+read_tree_constraints
 estimate_parasitics -placement
 set budget_slack [slack_lines {SS FF}]
 

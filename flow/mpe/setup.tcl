@@ -75,6 +75,8 @@ set test_controls {scan_en}
 set clock_layers M4-M7
 # The crossing routes overflow M4 at the inner macro columns. With 0.2 on M4 and 0.1 on M6 and
 # M7, run M9's global route took 68 minutes and 27 rounds of rip-up, and detoured over the tiles
-# on M7. With these, its placement routed without overflow in 10 rounds (8 minutes on one
-# thread) and with 15% less wire.
-set route_adjustments {M2 0.4 M3 0.2 M4 0.05 M5 0.1 M6 0 M7 0}
+# on M7. With 0.05 on M4 and none on M6 and M7, its placement routed without overflow in 10
+# rounds (8 minutes on one thread) and with 15% less wire. M2 and M3 carry the pin access.
+# With them at 0.4 and 0.2, run M10's detailed route took 6,912 s, against 3,178 s for M9 at
+# 0.5 and 0.3 (M9 also had 1,154 repair buffers fewer), so M2 and M3 go back to 0.5 and 0.3.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.05 M5 0.1 M6 0 M7 0}
