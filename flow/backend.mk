@@ -27,14 +27,17 @@ cts-%: scan-%
 	    -- $(OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done
 
-# global routing with its repair, then detailed routing, each a stage of its own
+# global routing with its repair, then detailed routing, each a stage of its own. The top's
+# detailed route runs alone on the machine, at 14 threads (run M10 took 6,912 s at 8).
+ROUTE_THREADS_mpe_tile := 8
+ROUTE_THREADS_mpe := 14
 route-%: cts-%
 	@LEVEL=$* $(STAGE) $* groute cts \
 	  $(FLOW_LIB) flow/$*/setup.tcl flow/backend.tcl flow/groute.tcl constraints/$*.func.sdc $(CTS_VIEWS_$*) \
 	  -- $(OPENROAD) flow/groute.tcl
 	@LEVEL=$* $(STAGE) $* route groute \
 	  $(FLOW_LIB) flow/$*/setup.tcl flow/route.tcl \
-	  -- $(OPENROAD) flow/route.tcl
+	  -- openroad -threads $(ROUTE_THREADS_$*) -no_init -exit flow/route.tcl
 
 # The ECO repairs what extraction shows on the routed database and routes the change; setup
 # misses that its reroute leaves are mended by threshold swaps, which keep every wire.

@@ -1,11 +1,11 @@
 source flow/common.tcl
 source flow/lib.tcl
 source flow/$::env(LEVEL)/setup.tcl
-set_thread_count 8
 
 # Detailed routing along the guides that the global-route stage (groute.tcl) stored in its
 # database, which it writes only from no overflow and setup nearly met. A stage of its own,
-# so that a detailed route that is cut short restarts from the global routes.
+# so that a detailed route that is cut short restarts from the global routes. The thread count
+# is the command line's (flow/backend.mk).
 read_db $build_dir/groute.odb
 set report_dir $build_dir/report
 
