@@ -141,7 +141,8 @@ A row whose test has not yet run says so.
        for a hardened block), applied at the middle of each of its M5 pins.
      - top sign-off run ``ir`` with the tiles' loads: 5.35% on VDD and 5.48% on VSS at the spine's SRAMs (sign-off
        run S9), 5.90% and 5.58% (S11), against 2.5%; with M7 and M8 doubled, 3.71% and 3.28% on M8's layout
-       (runs/mpe_m9.rst). The tile's own drop is 0.29% (sign-off run S8).
+       (runs/mpe_m9.rst); 3.71% on VDD and 3.29% on VSS at the tiles in sign-off run S14, on run M11, which has
+       that grid. The tile's own drop is 0.29% (sign-off runs S8 and S13).
    * - DR-19
      - Found by the bench: with one-edge groups the engine retires 283 edges per 1000 cycles. The flush writes a
        group's four words one after another through the scatter crossbar, about 27 cycles a group, more than the 19

@@ -143,3 +143,6 @@ Next: run the ECO again and take M10 through final, GDS and views, then ``signof
 flat timing, check-targets and check-floorplan-final. One ECO round costs two hours of detailed routing, so the route
 stage should leave as little as possible to it: a hold repair at global route that reaches the input registers, and a
 look at the detailed router's time against the adjustments (M9's stage took 53 minutes at the heavier ones).
+
+M10 ends here. The next session's machine had none of its stage results, and run M11 rebuilt both levels from an
+empty build folder with the ECO's whole-die route taken out of the top's flow (runs/mpe_m11.rst).

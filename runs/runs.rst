@@ -388,9 +388,53 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0
      - n/a
      - n/a
+   * - T11
+     - mpe_tile
+     - 3e39df4 (tile RTL of e618939)
+     - from an empty build folder to GDS and views (flow at c49d474): global and detailed routing as two stages; figures after the threshold swaps
+     - +36.6
+     - 0
+     - +6.0 FF
+     - 0
+     - 0
+     - 52,946
+     - 8,075
+   * - S13
+     - mpe_tile
+     - 3e39df4
+     - sign-off of T11, SIGNOFF FAIL on one hold endpoint
+     - +40.9
+     - 0
+     - -2.5 FF
+     - 0
+     - 0
+     - 52,946
+     - 8,075
+   * - M11
+     - mpe
+     - 3e39df4, tile views of T11 with min views
+     - from an empty build folder to GDS and views (flow at c49d474): three repair rounds at global route, detailed route at 14 threads, an ECO that changes no cell, threshold swaps; figures after the swaps
+     - -94.8
+     - -205
+     - -32.3 SS
+     - 0
+     - 0
+     - 53,519
+     - 8,156
+   * - S14
+     - mpe
+     - 3e39df4
+     - sign-off of M11, SIGNOFF FAIL: ir, slack, clocks, electrical and levels open; crossings, macros and LVS pass but their stale pending rows failed, and the record had moved
+     - -94.8
+     - -221
+     - -23.8 FF
+     - 0
+     - 0
+     - 53,519
+     - 8,156
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10). T4's slack is from global route
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14). T4's slack is from global route
 with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
 off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.

@@ -8,79 +8,77 @@ message. One logic-only tile, `mpe_tile`, is placed eight times in the top, `mpe
 eight queues, the gather and scatter crossbars, the coefficient store, the node-update port, the register-ring node
 and all 25 SRAM macros.
 
-![mpe_tile routed, run T9: cells coloured by lane, clock nets drawn](runs/mpe_tile_route.png)
+![mpe_tile routed, run T11: cells coloured by lane, clock nets drawn](runs/mpe_tile_route.png)
 
-![mpe routed, run M8: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m8.png)
+![mpe routed, run M11: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m11.png)
 
-The design is not signed off as a whole. The tile is signed off: whole `signoff run`s of it (sign-off runs S8, S10
-and S12, on run T10 and its rebuilds) end in SIGNOFF PASS, the latest at commit e95e80a, and its back end rebuilt on
-the flow of commit edcd643 gives the same files. The top has been through GDS and two whole sign-off runs. The latest,
-S11 on run M8, ends in SIGNOFF OPEN with 22 checks passed and seven open items, each in signoff/pending. Run M9 was
-left at its ECO (runs/mpe_m9.rst). Run M10 builds the top again on the RTL of commit 3e39df4, which registers the
-node port's reads in the spine's columns, and on a route stage that repairs at global route; runs/mpe_m10.rst
-records how far it got, and it has no sign-off run yet.
+The design is not signed off. Runs T11 and M11 built both levels from an empty build folder to GDS and views, and
+each had a whole `signoff run`. The tile's, S13, ends in SIGNOFF FAIL on one hold endpoint (-2.5 ps at FF), which is
+listed in signoff/pending; earlier tile runs (S8, S10, S12 on run T10) passed. The top's, S14, ends in SIGNOFF FAIL
+with 21 checks passed: five are open with their misses listed (ir, slack, clocks, electrical, levels), and four
+failed only on the pending file and its record, since crossings, macros and LVS now pass and their rows were still
+listed, and the recorded figures had moved. Those rows are gone, and runs/signoff.csv holds S14's figures.
 
 ## Targets and results
 
-Figures are from the runs named in runs/runs.rst: the tile's from run T10 (its rebuilds at commits af4b3bb and
-340c9c5 gave the same DEF, netlist, GDS, LEF and Liberty) and its sign-off run S12 at commit e95e80a, and the top's
-from run M8 (flow at commit 69a5f75, RTL of commit 6959838) and its sign-off run S11 at commit 9c2154f, with runs M9
-(flow at commit 340c9c5, RTL of commit 5918812) and M10 (flow at commit fed87be to the ECO, RTL of commit 3e39df4)
-where named.
+Figures are from the runs named in runs/runs.rst: the tile's from run T11 and its sign-off run S13, the top's from run
+M11 and its sign-off run S14. Both runs were built from an empty build folder with the flow of commit c49d474 and the
+RTL of commit 3e39df4 (runs/mpe_m11.rst). Later commits change the RTL and the flow for the next run, and no layout
+has been made from them yet.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +33.4 ps at SS, hold +4.7 ps at FF, both modes | sign-off runs S8, S10 |
-| compute clock, top | 938 ps | setup -80.9 ps at SS (148 endpoints), hold -13.7 ps at FF; M10 at its second global route: -103.5 ps, hold -79.8 ps at SS | sign-off run S11; run M10 |
-| routing, top | no overflow, no DRC | no overflow, no router violation, DRC passes; 1 LVS short; M10 routed without overflow or router violation | sign-off run S11; run M10 |
-| throughput | at least 400 edges per 1000 cycles on the workload | 410.7, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` |
-| throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.3 (one edge a group) | bench; DR-2, DR-19 open |
-| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S10, S11 |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S10, S11 |
+| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +40.9 ps at SS; hold -2.5 ps at FF at one input, bcast_in[67] (miss) | sign-off run S13 |
+| compute clock, top | 938 ps | setup -94.8 ps at SS (13 endpoints), hold -23.8 ps at FF (48 endpoints) (miss) | sign-off run S14 |
+| routing, top | no overflow, no DRC | no overflow, no router violation; DRC, LVS and routing pass | sign-off run S14 |
+| throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` (S14) |
+| throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.7 (one edge a group) | bench; DR-2, DR-19 open |
+| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S13, S14 |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S13, S14 |
 | reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` |
-| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation | `make scan-sim-mpe_tile scan-sim-mpe` (runs M9, M10) |
-| tile utilization | 58% | 57.8% routed | sign-off run S8, `make check-targets` |
-| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (run M7) |
-| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (run M7) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 5.90% VDD, 5.58% VSS; M8 with M9's grid 3.71% and 3.28% | sign-off runs S8, S11; runs/mpe_m9.rst |
-| SLVT share | at most 25% of cells per level | tile 18.8%, top 8.6% | `make check-targets` (T10), run M8's swap report |
-| power | no target | tile 26.0 mW, top 405.2 mW with the tiles, on the workload | sign-off runs S8, S11 |
-| flat timing | both levels, every corner and mode | M8: setup -80.9 ps (func, SS), hold -99.1 ps (SS, both modes) | `make flat-timing` on S11's and S10's files |
-| cells | tile about 27,000, top about 18,000 | tile 52,842, top 52,577 placed (31,965 synthesized) | runs T10, M8 |
+| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 8,818 top flops on chains | `make scan-sim-mpe_tile scan-sim-mpe`, `make check-floorplan-final` (M11) |
+| tile utilization | 58% | 57.9% routed | `make check-targets` (T11) |
+| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (M11) |
+| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (M11) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 3.71% VDD, 3.29% VSS (miss) | sign-off runs S13, S14 |
+| SLVT share | at most 25% of cells per level | tile 18.8%, top 4.5% | `make check-targets` (T11, M11) |
+| power | no target | tile 26.0 mW, top 406.0 mW with the tiles, on the workload | sign-off runs S13, S14 |
+| flat timing | both levels, every corner and mode | setup -138.4 ps (func, SS), hold -38.3 ps (SS, both modes) (miss) | `make flat-timing` on S14's and S13's files |
+| cells | tile about 27,000, top about 18,000 | tile 52,946, top 53,519 placed (32,633 synthesized) | runs T11, M11 |
 
 ## Closed and open
 
 Closed: the specification (doc/specification.rst, doc/interface.rst) and its review table (doc/design_review.rst); the
 bit-exact reference model and the bench's cases; the full-size RTL of both levels; the self-checking testbench, its
 mutants and its coverage, which CI runs; the four-state reset simulation; constraints by mode for both levels; scan
-stitching and the shift simulation of both levels; the tile from synthesis to GDS, its views and its sign-off; the top
-from synthesis to GDS and views, with routing, DRC, power grid, port skew and equivalence passing in sign-off run S11.
+stitching and the shift simulation of both levels; both levels from an empty build folder to GDS and views (82
+minutes for the tile, 95 for the top after it); a whole sign-off run of each level. In S14 the top passes routing,
+DRC, LVS, crossings, macros, the power grid, equivalence and gate-level simulation.
 
-Open, each in signoff/pending with its figure (runs/mpe_eco.rst has the causes):
+Open, each in signoff/pending with its figure (runs/mpe_m11.rst has the causes):
 
-- The top's timing: setup -80.9 ps at SS, hold -13.7 ps at FF, clock slew 112.6 ps at TT against 60 ps, and 1,168
-  pins over the data slew limit (S11). Flat timing of M8 finds -99.1 ps of hold at the tiles' outputs, which the
-  tile's latest-only clock-to-output arcs hid from the top; the top reads min views of the tile from M9 on. M10's
-  second global route stands at -103.5 ps setup and -79.8 ps hold at SS. Its ECO was cut off in its detailed route,
-  which on the top reroutes the whole die (about two hours), and runs again from its start. The edge-stream input
-  registers' hold from the pins binds, since the register tree spreads over 212 ps at SS.
-- The top's static drop, 5.90% and 5.58% against 2.5% in S11. The doubled M7 and M8 straps of M9 take M8's layout to
-  3.71% and 3.28%, and the tiles' pins are the worst points left.
-- The macros check and the LVS short of S11 came from the placed tile's LEF; M9 and M10 are made on the routed tile's.
-- The crossings check rejects the two-stage reset synchronizers of M8. M9 and M10 are built from the three-stage RTL.
-- The top's ECO now routes only the changed nets, within the standing global routes, and times the nets that its
-  repair makes without wires until they are routed (EST-0027); placement estimates there stopped its setup repair
-  (GRT-0703). The threshold swaps after extraction are left to mend what that hides.
+- The tile's hold at one input port, -2.5 ps at FF (S13), so the top's levels check has no passing tile run. The
+  flow's two-corner session read +6.0 ps there. A commit after the records raises the threshold swaps' hold margin
+  to 10 ps; it has not been run.
+- The top's setup, -94.8 ps at SS, on the gather's empty reduction into the control's all_idle register. A
+  commit after the records registers the gather's empty flag (bench, coverage and mutants pass on it; no layout
+  yet).
+- The top's hold at the edge-stream input registers, -23.8 ps at FF, and port skew of 89.2 ps against 46.9 ps at the
+  east bus column. Flat timing finds -138.4 ps of setup into the tiles' coefficient registers: on the routed wires
+  the clock reaches the tiles' pins 83 ps earlier than the tree stage estimated on placement wires, and the launching
+  top register sees it 153 ps after the capturing tile register. The top's mean clock insertion is 912 ps (S14), of which about 340 ps are balancing buffers.
+- 670 pins over the data slew limit at SS and 5 clock pins at 64.0 ps against 60 ps at TT. On the top's die the ECO
+  changes no cell, since one round there costs a detailed route of the whole die.
+- The top's static drop, 3.71% and 3.29% against 2.5%, worst at the tiles' pins.
 - The sign-off command reads one Liberty file a macro, so its top timing takes the tile's latest clock-to-output for
   hold too, and flat timing (`make flat-timing`) is the check of the boundary.
-- A `make signoff` from a clean checkout, and the engine's rate on batches of very small or of 128-edge groups
-  (DR-2, DR-19).
+- A `make signoff` from a clean checkout in one run, and the engine's rate on batches of very small or of 128-edge
+  groups (DR-2, DR-19).
 
-RTL freeze is not declared: the RTL changed after the last signed layout (commits e9cc1a4, 5918812 and 3e39df4), and
-M10 has to show that nothing more is needed. The tile's RTL has not changed since commit e618939, and its final figures are
-46,210 synthesized cells, 52,842 placed cells, 8,065 um2 of cells and a die of 169.67 x 85.86 um. The top stands at
-31,965 synthesized cells (tiles left out), 52,577 placed cells and 7,978 um2 of cells in run M8, and at 32,633
-synthesized cells in run M10, on a die of 734.83 x 305.91 um.
+RTL freeze is not declared: the worst setup path of S14 is in the RTL (the gather's empty reduction), and its change
+has no layout yet. The tile's RTL has not changed since commit e618939: 46,210 synthesized cells, 52,946 placed cells,
+8,074.5 um2 of cells and a die of 169.67 x 85.86 um (T11). The top stands at 32,633 synthesized cells (tiles left
+out), 53,519 placed cells and 8,155.6 um2 of cells on a die of 734.83 x 305.91 um (M11).
 
 ## Using it
 
