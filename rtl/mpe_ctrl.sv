@@ -297,7 +297,8 @@ module mpe_ctrl (
     end
   end
 
-  // the layer ends after eight quiet cycles, which covers the tiles' registered idle flags
+  // the layer ends after eight quiet cycles, which covers the tiles' registered idle flags and
+  // the gather's registered empty flag
   always_ff @(posedge clk) begin
     if (reset) begin
       all_idle <= 1'b0;

@@ -158,6 +158,15 @@ module mpe_gather_xbar (
 
   assign bank_enable = bank_valid;
 
-  assign empty = pending == '0 && bank_valid == 8'd0 && access_valid == 8'd0 && read_valid == 8'd0 && response_valid == '0;
+  // Registered, so that the reduction over the whole crossbar ends inside it: run M11's worst
+  // setup path ran from pending[19] through this reduction into the control's all_idle register
+  // (-94.8 ps at SS). The control's eight quiet cycles cover the cycle that this adds.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= pending == '0 && bank_valid == 8'd0 && access_valid == 8'd0 && read_valid == 8'd0 && response_valid == '0;
+    end
+  end
 
 endmodule
