@@ -105,8 +105,12 @@ if {[scene_worst FF min] < 0} {
 
 # Hold misses at FF that the reroute leaves are mended the same way, by slower flavours on
 # their paths (SLVT to LVT, LVT to RVT), launching flops included, wherever setup at SS keeps
-# 30 ps. Run T8 ended 5.4 ps short at FF after its ECO.
-set hold_margin 1
+# 30 ps. Run T8 ended 5.4 ps short at FF after its ECO. Sign-off times one corner a session and
+# reads each port's budget from the register that the SDC's mean arrival picks there: run T11
+# read +6.0 ps at FF here and -2.5 ps in sign-off run S13 (bcast_in[67]), about 5 ps of it from
+# the two corners loaded together and 4 ps from another reference register, so hold is mended
+# to 10 ps.
+set hold_margin 10
 set setup_reserve 30
 proc slower_master {inst} {
   set name [[$inst getMaster] getName]
