@@ -216,13 +216,37 @@ Flat timing of M11
     shift SS: hold -38.3 ps
 
 The worst setup runs from ``u_coeff_store.coeff_data[24]_reg`` into ``g_tile[7].u_tile/u_coeff.load_data[24]_reg``.
-The launching register sees the clock at 1,021.3 ps and the capturing one at 867.9 ps a cycle later (1,805.9 less
-938). The clock reaches the tile's pin at 496.5 ps, 83 ps before the tree stage's estimate of 579 ps, so the tiles'
-registers stand earlier than the tree stage balanced them; the top's registers average 912 ps in S14 (977 ps in the
-tree stage's estimate) and this one is among the late ones, 153 ps after the capturing tile register. The path also crosses 343 ps of hold delay cell (HB4) at
-the tile's ``coeff_data`` input, which the tile's hold repair needs against its own input budget. The balance has to
-be made again on routed wires, or on the global routes before detailed routing, where the root's balancing buffers
-can still be changed at no routing cost.
+The launching register sees the clock at 1,021.3 ps (late) and the capturing one at 867.9 ps a cycle later (1,805.9
+less 938, early). The same arrivals timed in openroad on M11's wires, each session with SS alone loaded, late:
+
+.. list-table:: Clock arrival at SS (ps, late) on M11's wires
+   :header-rows: 1
+
+   * - wires
+     - tile clock pins, mean of 8
+     - g_tile[7]'s clock pin
+     - u_coeff_store.coeff_data[24] register
+   * - placement estimate (groute.odb)
+     - 592.8
+     - 601.2
+     - 1,039.8
+   * - global-route estimate (groute.odb)
+     - 612.3
+     -
+     -
+   * - the flow's extraction (final.odb, final.spef)
+     - 572.6
+     - 574.3
+     - 1,021.3
+
+The launching register's late arrival in flat timing on sign-off's parasitics, 1,021.3 ps, is the flow's to the
+tenth of a ps, so the wires agree. Of the 153 ps between launch and capture, about 75 ps are the derates: the
+capture side is timed early (0.95) and the launch side late (1.05) over the clock path below the port's first
+buffers, about 900 to 1,000 ps on each side, and the reconvergence credit gives back only 19.8 ps. The rest is that
+this register is among the top's late ones (the top's registers spread over 213 ps in S14). Both come from the
+960 ps insertion found at the tree stage, and the tile's 343 ps hold cell at ``coeff_data`` adds to the path.
+Balancing the means, which the tree stage does, removes neither; a shorter insertion on both levels and a tighter
+register tree can.
 
 Targets and floorplan
 ---------------------
@@ -236,7 +260,9 @@ Next
 ----
 
 1. Tile: the threshold swaps keep 10 ps of hold (commit after this record), then S13 again.
-2. Top, on the registered gather flag: balance the clock groups again on the global routes; the edge-stream input
-   registers' hold from the pins and the east bus column's port skew follow from the same balance.
+2. Top, on the registered gather flag: a shorter clock insertion, since the derates take about 0.1 ps of each ps
+   that launch and capture do not share (the balancing buffers alone are about 340 ps, set by the tile's pin
+   arrival plus its own 371 ps); the edge-stream input registers' hold from the pins and the east bus column's port
+   skew are misses of the same tree.
 3. Slew: 670 pins after three repair rounds at global route; the estimates for the nets that repair makes are what
    misses, so the repair needs the new nets' global routes (incremental routing of those nets only).

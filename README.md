@@ -65,8 +65,9 @@ Open, each in signoff/pending with its figure (runs/mpe_m11.rst has the causes):
   yet).
 - The top's hold at the edge-stream input registers, -23.8 ps at FF, and port skew of 89.2 ps against 46.9 ps at the
   east bus column. Flat timing finds -138.4 ps of setup into the tiles' coefficient registers: on the routed wires
-  the clock reaches the tiles' pins 83 ps earlier than the tree stage estimated on placement wires, and the launching
-  top register sees it 153 ps after the capturing tile register. The top's mean clock insertion is 912 ps (S14), of which about 340 ps are balancing buffers.
+  the top register launches 153 ps after the tile register captures: about 75 ps are the 5% early and late derates
+  on about 900 ps of clock that launch and capture do not share, the rest that this register is among the top's late
+  ones (the top's registers spread over 213 ps in S14). The top's mean clock insertion is 912 ps (S14), of which about 340 ps are balancing buffers.
 - 670 pins over the data slew limit at SS and 5 clock pins at 64.0 ps against 60 ps at TT. On the top's die the ECO
   changes no cell, since one round there costs a detailed route of the whole die.
 - The top's static drop, 3.71% and 3.29% against 2.5%, worst at the tiles' pins.
