@@ -182,8 +182,8 @@ Sign-off run S14, the top
 
 LVS, crossings and macros now pass: the routed tile's LEF took away S11's short and obstruction misfit, and the
 three-stage reset synchronizers satisfy the crossings check. Their pending rows were removed, and a
-``signoff run signoff/mpe.toml --only size,placement,routing,slack,record --record`` renewed runs/signoff.csv with
-M11's figures. Setup misses at 13 endpoints against S11's 148; the slew misses fell from 1,168 to 670 pins and the
+``signoff run signoff/mpe.toml --only size,placement,routing,slack,record --record`` and a second with
+``--only constrained,record --record`` renewed runs/signoff.csv with M11's figures (timed endpoints 51,542). Setup misses at 13 endpoints against S11's 148; the slew misses fell from 1,168 to 670 pins and the
 clock slew from 112.6 ps on 21 pins to 64.0 ps on 5. Power is 406.0 mW on the workload.
 
 The worst setup path is in the RTL. The gather's ``empty`` flag was an AND of its 32 pending bits and its bank,
@@ -266,3 +266,15 @@ Next
    skew are misses of the same tree.
 3. Slew: 670 pins after three repair rounds at global route; the estimates for the nets that repair makes are what
    misses, so the repair needs the new nets' global routes (incremental routing of those nets only).
+
+Tile check of commit d3ada26 (T11 from its threshold swaps)
+------------------------------------------------------------
+
+T11's stages up to its ECO extraction were copied to a second build folder and run on from the threshold swaps with
+commit d3ada26's hold margin of 10 ps (eco_vt 40 s, final 57 s, views, GDS). The swaps slowed 192 cells in one round,
+and a second found none to slow; the final session reads hold +6.9 ps at FF and setup +36.6 ps at SS. ``signoff run
+signoff/mpe_tile.toml --only slack`` on it passes every slack item (setup +40.9 ps, hold +0.5 ps), and fails only on the
+pending row ``mpe_tile:slack``, under which nothing fails any more. This is a slack check alone, not a sign-off run, and
+its margin is half a ps. The swaps' own summary prints setup -1,018.4 ps at SS after the swaps, where the final
+session reads +36.6 ps on the same cells: the swap stage's closing timing is not to be trusted, and is listed as a
+weakness of flow/eco_vt.tcl.

@@ -7,19 +7,19 @@ mpe,bench_rate1_edges_per_kcycle,283.3
 mpe,bench_rate64_edges_per_kcycle,396.9
 mpe,bench_stream_end_ns,49079.1
 mpe,bench_stream_start_ns,8023.2
-mpe,cell_area_um2,7978.44
+mpe,cell_area_um2,8155.59
 mpe,core_area_um2,222549
 mpe,die_area_um2,224792
 mpe,excepted_endpoints,364
 mpe,exceptions,16
-mpe,hold_slack_ns,-0.013671
+mpe,hold_slack_ns,-0.023775
 mpe,max_delays_ns,10.938
 mpe,period_ns,0.938
 mpe,power_mw,405.241
-mpe,setup_slack_ns,-0.080934
-mpe,synth_cells,31965
-mpe,timed_endpoints,48818
-mpe,wire_length_um,2.08745e+06
+mpe,setup_slack_ns,-0.094792
+mpe,synth_cells,32633
+mpe,timed_endpoints,51542
+mpe,wire_length_um,1.92539e+06
 mpe_tile,bench_cycles,54680
 mpe_tile,bench_edges_per_kcycle,410.7
 mpe_tile,bench_rate128_edges_per_kcycle,379.3

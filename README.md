@@ -58,10 +58,12 @@ DRC, LVS, crossings, macros, the power grid, equivalence and gate-level simulati
 Open, each in signoff/pending with its figure (runs/mpe_m11.rst has the causes):
 
 - The tile's hold at one input port, -2.5 ps at FF (S13), so the top's levels check has no passing tile run. The
-  flow's two-corner session read +6.0 ps there. A commit after the records raises the threshold swaps' hold margin
-  to 10 ps; it has not been run.
-- The top's setup, -94.8 ps at SS, on the gather's empty reduction into the control's all_idle register. A
-  commit after the records registers the gather's empty flag (bench, coverage and mutants pass on it; no layout
+  flow's two-corner session read +6.0 ps there. Commit d3ada26 raises the threshold swaps' hold margin to 10 ps. T11
+  run on from its swaps with it passes `signoff run --only slack` with hold +0.5 ps (runs/mpe_m11.rst); no whole
+  sign-off run has been made of it. The swap stage's own closing figures are wrong after swaps (setup -1,018.4 ps where
+  the final session reads +36.6 ps).
+- The top's setup, -94.8 ps at SS, on the gather's empty reduction into the control's all_idle register. Commit
+  5a8e5aa registers the gather's empty flag (bench, coverage and mutants pass on it; no layout
   yet).
 - The top's hold at the edge-stream input registers, -23.8 ps at FF, and port skew of 89.2 ps against 46.9 ps at the
   east bus column. Flat timing finds -138.4 ps of setup into the tiles' coefficient registers: on the routed wires
