@@ -75,13 +75,36 @@ clean-%:
 -include flow/backend.mk
 
 # Sign-off of both levels from their routed databases, then the project's own checks. The
-# hand-off views are copied to build/handoff.
-.PHONY: signoff handoff
+# hand-off views are copied to build/handoff. Each level's sign-off is a target of its own, so
+# that with make -j2 the tile's runs while the top is built; a FAIL is kept in
+# build/LEVEL/signoff.rc and the project's checks still run, and the target fails at the end
+# unless both levels and every check passed. The top's run comes last and alone, at 14 jobs.
+.PHONY: signoff handoff signoff-mpe_tile signoff-mpe
+SIGNOFF_JOBS_mpe_tile := 6
+SIGNOFF_JOBS_mpe := 14
 
-signoff: handoff bumps-mpe scan-sim-mpe_tile scan-sim-mpe
-	signoff run signoff/mpe_tile.toml -j 8
-	signoff run signoff/mpe.toml -j 8
-	$(MAKE) reset-x flat-timing check-targets check-floorplan-final
+# $(call signoff_level,LEVEL)
+define signoff_level
+	@rm -f build/$(1)/signoff.rc
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)); echo $$? >build/$(1)/signoff.rc
+endef
+
+signoff-mpe_tile: gds-mpe_tile views-final-mpe_tile scan-sim-mpe_tile image-final-mpe_tile
+	$(call signoff_level,mpe_tile)
+
+signoff-mpe: handoff bumps-mpe scan-sim-mpe image-final-mpe signoff-mpe_tile
+	$(call signoff_level,mpe)
+
+signoff: signoff-mpe_tile signoff-mpe
+	@status=0; \
+	for check in reset-x flat-timing check-targets check-floorplan-final; do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	for level in mpe_tile mpe; do \
+	  rc=$$(cat build/$$level/signoff.rc 2>/dev/null || echo missing); \
+	  [ "$$rc" = 0 ] || { echo "make signoff: signoff run of $$level failed (exit $$rc)"; status=1; }; \
+	done; \
+	exit $$status
 
 handoff: gds-mpe_tile views-final-mpe_tile gds-mpe views-final-mpe
 	rm -rf build/handoff
