@@ -21,6 +21,16 @@ foreach corner {SS FF} {
 set before [slack_lines {SS FF}]
 lassign [slvt_share $block] cells slvt_before
 
+# After replace_cell the timer's incremental update misreads the worst slack of a scene: on
+# run T11 it read setup -1,018.4 ps at SS after the hold swaps, where every path it listed
+# kept +36.6 ps and the same wires read again gave +36.6. The wires are read again after each
+# round of swaps, so that each round and the summary start from exact figures.
+proc read_wires {} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::build_dir/eco.spef
+  }
+}
+
 # ps past zero that each endpoint is given at SS
 set setup_margin 3
 
@@ -85,10 +95,11 @@ while {$rounds < 12 && [scene_worst SS max] < $setup_margin} {
       incr count
     }
   }
-  puts "eco_vt: round $rounds swapped $count cells, setup [format %.1f [scene_worst SS max]] ps at SS"
   if {$count == 0} {
     break
   }
+  read_wires
+  puts "eco_vt: round $rounds swapped $count cells, setup [format %.1f [scene_worst SS max]] ps at SS"
 }
 
 # A swap that opens a hold miss at FF is taken back.
@@ -101,6 +112,7 @@ if {[scene_worst FF min] < 0} {
       incr restored
     }
   }
+  read_wires
 }
 
 # Hold misses at FF that the reroute leaves are mended the same way, by slower flavours on
@@ -156,6 +168,8 @@ while {$hold_rounds < 8 && [scene_worst FF min] < $hold_margin} {
       dict set names [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]] 1
     }
   }
+  # each cell's setup room is read before any swap of the round, from exact figures
+  set choices {}
   foreach name [dict keys $names] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [dict exists $slowed $name]} {
@@ -163,15 +177,19 @@ while {$hold_rounds < 8 && [scene_worst FF min] < $hold_margin} {
     }
     set slower [slower_master $inst]
     if {$slower ne "" && [setup_room $inst] > $setup_reserve} {
-      dict set slowed $name [[$inst getMaster] getName]
-      replace_cell $name $slower
-      incr count
+      lappend choices $name $slower
     }
   }
-  puts "eco_vt: hold round $hold_rounds slowed $count cells, hold [format %.1f [scene_worst FF min]] ps at FF"
+  foreach {name slower} $choices {
+    dict set slowed $name [[[$block findInst $name] getMaster] getName]
+    replace_cell $name $slower
+    incr count
+  }
   if {$count == 0} {
     break
   }
+  read_wires
+  puts "eco_vt: hold round $hold_rounds slowed $count cells, hold [format %.1f [scene_worst FF min]] ps at FF, setup [format %.1f [scene_worst SS max]] ps at SS"
 }
 
 write_db $build_dir/eco_vt.odb
