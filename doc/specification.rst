@@ -336,11 +336,13 @@ the lanes' clock gates as its branches. The nets that drive only buffers and gat
 The top's ``clk`` tree is designed around the tiles. Each tile's registers see the clock at the tile's pin arrival
 plus the tile's own insertion delay (about 420 ps at SS), so the tiles' pins must be clocked that much ahead of the
 top's registers. The tiles get a trunk of their own, a buffered H from the middle of their eight clock pins, whose
-two tiles in each column face each other across the spine. The top's registers hang from three roots of their own,
-one for each bus edge column and one for the spine, each at the middle of its registers, and the tree builder
-completes each of them. Each SRAM gets a buffer at its clock pin, fed from the net that feeds the nearest register
-leaf buffer, so it sees the clock with the registers around it. Buffers are then added ahead of the earliest of the
-four roots until each group's mean arrival lies within 12 ps of the latest (the tiles' counting their insertion
+two tiles in each column face each other across the spine. The top's registers hang from five roots of their own,
+one for each bus edge column, one for the input registers of each pin band and one for the rest, each at the middle
+of its registers, and the tree builder completes each of them. Each SRAM gets a buffer at its clock pin, fed from the net that feeds the nearest register
+leaf buffer, so it sees the clock with the registers around it. Clock wires are then split by repeaters at 100 um, and
+a leaf whose registers see more than 55 ps of slew at SS gets a BUFx24 driver and a clone of it for each 40 um
+cluster of its registers. Buffers are then added ahead of the earliest of the
+six roots (the five and the tiles' H) until each group's mean arrival lies within 12 ps of the latest (the tiles' counting their insertion
 delay). The west bus column, which only takes the bus in, is set 20 ps early, and the east column, which only drives
 it out, 20 ps late, which eases the hold of both port paths and keeps them within the port registers' window around
 the mean. ``ring_clk`` has a tree of its own.

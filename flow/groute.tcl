@@ -82,7 +82,12 @@ while {!$repair_here && $rounds < 3 && $overflow eq "0" && ([sta::worst_slack -m
   incr rounds
   set places_before [cell_places $block]
   est::set_parasitics_src placement
-  repair_design -slew_margin 10 -cap_margin 10
+  # Extracted slews exceed those on global-route wires by 15% (median) to 33% (one pin in ten)
+  # at SS: run M11's routed database, its 677 input pins over 320 ps, routed globally again.
+  # A margin of 10% saw 327 of them at the last route, 30% saw 670, so slew is repaired to 70%
+  # of the limit. On M11's netlist with the 100 um clock wires, the first round then put 3,005
+  # buffers on 2,021 nets (1,244 on 993 at 10%); no detailed route has been made with it yet.
+  repair_design -slew_margin 30 -cap_margin 10
   if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -repair_tns 100
   }

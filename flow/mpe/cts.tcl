@@ -166,10 +166,16 @@ foreach entry $sram_pins {
 join_regions $block
 detailed_placement
 estimate_parasitics -placement
-# The builder can leave a far register on a leaf (92 um across, 113 ps of slew at TT in sign-off
-# run S11), so clock wires are split at 40 um.
-repair_clock_nets -max_wire_length 40
+# Clock wires are split at 100 um. At 40 um (run M11) the repair put a small buffer on every
+# 35 um of the trunks, and the tiles' pins saw the clock 591 ps after the port at SS; at 100 um,
+# 443 ps, and the registers' spread at TT fell from 156 to 93 ps (placement wires, M11's netlist).
+# A leaf can still reach a far register (92 um across, 113 ps of slew at TT in sign-off run
+# S11; the top register of each bus column, 78 ps at TT, at 100 um): a leaf driver whose clock
+# pins see more than 55 ps at SS is made a BUFx24 and cloned for each 40 um cluster of them.
+repair_clock_nets -max_wire_length 100
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [repair_clock_slew $block [slow_clock_drivers 55]] leaf_drivers_resized leaf_drivers_cloned
 estimate_parasitics -placement
 
 # Each group of registers should see the clock at one mean time: the tiles' at their pin
@@ -311,4 +317,4 @@ write_tree_reports $block $build_dir/report [concat $balance_lines \
   [list "after the tree, before repair"] $tree_slack \
   [list "budgets read again"] $budget_slack \
   [list "after repair"] [slack_lines {SS FF}] \
-  [list "trunk_nets_with_rule $trunk_nets"]]
+  [list "trunk_nets_with_rule $trunk_nets" "leaf_drivers_resized $leaf_drivers_resized" "leaf_drivers_cloned $leaf_drivers_cloned"]]
