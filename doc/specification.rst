@@ -504,14 +504,18 @@ Power
 The static drop limit of 3% of the supply on each rail is shared between the levels, because a tile's drop adds to
 the top's: 0.5% inside the tile, from its M5 pins to its cells, and 2.5% in the top, from the bumps to the tiles'
 pins and to the top's own cells and SRAMs. The tile's grid has M1 rails, M2 followpins and M5 straps. The top adds M5
-straps over its rows and over each SRAM, M6 straps with a pair every 10.8 um, M7 straps with a pair every 10.8 um,
+straps over its rows and over each SRAM, M6 straps with a pair every 10.8 um, M7 straps with a pair every 5.4 um,
 and M8 and M9 straps that take the feed. The bump sites lie on the M9 straps, with each rail's bumps 50 um apart
-and the two rails interleaved every 25 um. Each rail has one M9 strap and two M8 straps in every 50 um, the lower
-M8 strap under its bumps. A first grid, with M7 pairs every 21.6 um and one M8 strap a rail, dropped 5.9% (sign-off
+and the two rails interleaved every 25 um. Each rail has four 2.0 um straps on M9 and four on M8 in every 50 um,
+and its bumps sit where the first M9 strap crosses the first M8 strap. A first grid, with M7 pairs every 21.6 um and one M8 strap a rail, dropped 5.9% (sign-off
 run S11). Scaling each layer's resistance in that run's drop analysis showed most of the drop along M7 and M8, and
 less in M6, so M7 and M8 were doubled. The same analysis on run M8 regridded this way dropped 3.71% on VDD and 3.28%
-on VSS, still above the top's 2.5%. The worst points are the tiles, whose current the drop run applies at the middle
-of each of their M5 pins, up to 5.4 um along a 0.12 um strap from the nearest M6 strap of the rail.
+on VSS, still above the top's 2.5% (sign-off run S14 on run M11). The worst points are the tiles, whose current the
+drop run applies at the middle of each of their M5 pins, up to 5.4 um along a 0.12 um strap from the nearest M6
+strap of the rail. Modelling each bump as a 15 um pad along its M9 strap took that only to 3.49% and 3.14%. M11's
+routed database with the M7 and M8 straps doubled again and M9 given the same four straps as M8, all at 2.0 um,
+dropped 2.44% on VDD and 2.49% on VSS in the sign-off command's drop check (runs/mpe_m12.rst), which is the grid
+above. No layout has been routed with it yet.
 
 The SRAMs draw 3 mW (256 x 64), 5 mW (256 x 128) and 2 mW (128 x 64), 90 mW in all. The top's drop run takes
 each tile's power from the tile's own run on the workload and applies it at the tile's supply pins. These figures

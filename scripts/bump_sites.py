@@ -1,7 +1,8 @@
 # usage: openroad -python scripts/bump_sites.py ODB OUT_TOML
-# Writes the top's bump sites as signoff feed points: one on each crossing of a rail's M9 strap
-# and its bump row's M8 strap, so that each rail's bumps are 50 um apart and the two rails
-# interleave at 25 um.
+# Writes the top's bump sites as signoff feed points: one on each crossing of a rail's bump
+# column's M9 strap and its bump row's M8 strap, so that each rail's bumps are 50 um apart and
+# the two rails interleave at 25 um. Each rail has four straps on M8 and on M9 in every 50 um,
+# and the bumps sit on the first of each.
 import sys
 
 import odb
@@ -33,9 +34,9 @@ for name in ("VDD", "VSS"):
     if net is None:
         sys.exit(f"bump_sites: no net {name}")
     xs = strap_centres(net, "M9", True)
-    # M8 has two straps a rail in each 50 um, and the bumps sit on the lower one
+    xs = [x for x in xs if (x - xs[0]) % (50 * unit) == 0]
     ys = strap_centres(net, "M8", False)
-    ys = [y for y in ys if ys and (y - ys[0]) % (50 * unit) == 0]
+    ys = [y for y in ys if (y - ys[0]) % (50 * unit) == 0]
     if not xs or not ys:
         sys.exit(f"bump_sites: {name} has {len(xs)} M9 and {len(ys)} M8 straps")
     points = [f'["M9", {x / unit:.3f}, {y / unit:.3f}]' for x in xs for y in ys]
