@@ -417,13 +417,18 @@ held. The reset pins are bounded the same way up to the first stage of their syn
 Floorplan
 ---------
 
+The RTL is frozen at commit 5a8e5aa's (README, Closed and open). At the freeze the tile has 46,210 synthesized cells,
+52,929 placed cells and 8,073.7 um2 of cells on a die of 169.67 x 85.86 um (run T12), and the top 32,682 synthesized
+cells without its tiles, 53,589 placed cells and 8,177.5 um2 of cells on a die of 734.83 x 305.91 um (run M12).
+Both outlines are goals from here on.
+
 Tile
 ~~~~
 
 The tile's outline is set from its synthesized area and the growth that the layout adds to it. With every flop a
 scan flop, the tile's cells take 7,261 um2. The clock tree, hold buffers and repair added 10.5% to that in run T4,
 so the core is sized for 12% of growth at 58% utilization and 2:1, which gives a core of 167.5 x 83.7 um and a die of
-169.67 x 85.86 um, with the long side west to east. The routed tile of run T10 uses 57.8% of its core (52,842 cells, 8,065 um2). The plan's
+169.67 x 85.86 um, with the long side west to east. The routed tile of run T12 uses 57.9% of its core (52,929 cells, 8,073.7 um2). The plan's
 bottom-up estimate was 5,500 um2 of cells and 138 x 69 um. The difference is the cell count: 46,210 cells and 8,121
 flops against 27,000 and 5,200.
 

@@ -433,8 +433,64 @@ cells, taps, tree and repair buffers included, fill left out.
      - 53,519
      - 8,156
 
+   * - T12
+     - mpe_tile
+     - 5a8e5aa (tile RTL of e618939)
+     - release run: make -j2 signoff in a clean clone of 62a84ff, empty build folder; threshold swaps keep 10 ps of hold; figures after the swaps
+     - +35.4
+     - 0
+     - +7.4 FF
+     - 0
+     - 0
+     - 52,929
+     - 8,074
+   * - S15
+     - mpe_tile
+     - 5a8e5aa
+     - sign-off of T12 in the release run, SIGNOFF FAIL only on S13's stale pending row; every slack item passes
+     - +35.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 52,929
+     - 8,074
+   * - S17
+     - mpe_tile
+     - 5a8e5aa
+     - sign-off of T12 with that row removed (commit 650dd9c): SIGNOFF PASS, 26 checks
+     - +35.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 52,929
+     - 8,074
+   * - M12
+     - mpe
+     - 5a8e5aa, tile views of T12
+     - release run (flow of M11); figures after the threshold swaps
+     - -143.2
+     - -1,585
+     - -5.4 FF
+     - 0
+     - 0
+     - 53,589
+     - 8,177
+   * - S16
+     - mpe
+     - 5a8e5aa
+     - sign-off of M12 in the release run, SIGNOFF FAIL: ir, slack, clocks, electrical and levels open, record moved; levels passes after S17
+     - -143.2
+     - -1,557
+     - -5.0 FF
+     - 0
+     - 0
+     - 53,589
+     - 8,177
+
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14). T4's slack is from global route
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16). T4's slack is from global route
 with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
 off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.

@@ -8,80 +8,73 @@ message. One logic-only tile, `mpe_tile`, is placed eight times in the top, `mpe
 eight queues, the gather and scatter crossbars, the coefficient store, the node-update port, the register-ring node
 and all 25 SRAM macros.
 
-![mpe_tile routed, run T11: cells coloured by lane, clock nets drawn](runs/mpe_tile_route.png)
+![mpe_tile routed, run T12: cells coloured by lane, clock nets drawn](runs/mpe_tile_route.png)
 
-![mpe routed, run M11: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m11.png)
+![mpe routed, run M12: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m12.png)
 
-The design is not signed off. Runs T11 and M11 built both levels from an empty build folder to GDS and views, and
-each had a whole `signoff run`. The tile's, S13, ends in SIGNOFF FAIL on one hold endpoint (-2.5 ps at FF), which is
-listed in signoff/pending; earlier tile runs (S8, S10, S12 on run T10) passed. The top's, S14, ends in SIGNOFF FAIL
-with 21 checks passed: five are open with their misses listed (ir, slack, clocks, electrical, levels), and four
-failed only on the pending file and its record, since crossings, macros and LVS now pass and their rows were still
-listed, and the recorded figures had moved. Those rows are gone, and runs/signoff.csv holds S14's figures.
+The tile is signed off: sign-off run S17 on run T12 ends in SIGNOFF PASS (26 checks). The top is not: its sign-off
+run S16 on run M12 ends in SIGNOFF FAIL with 23 checks passed, five open with their misses in signoff/pending (ir,
+slack, clocks, electrical, and levels, which passes since S17), and the record check failed on the moved setup
+figure, which runs/signoff.csv now holds. T12, M12, S15 and S16 come from one `make -j2 signoff` in a clean clone of
+commit 62a84ff with an empty build folder (about four hours), the first run of the whole chain in one command.
 
 ## Targets and results
 
-Figures are from the runs named in runs/runs.rst: the tile's from run T11 and its sign-off run S13, the top's from run
-M11 and its sign-off run S14. Both runs were built from an empty build folder with the flow of commit c49d474 and the
-RTL of commit 3e39df4 (runs/mpe_m11.rst). Later commits change the RTL and the flow for the next run, and no layout
-has been made from them yet.
+Figures are from the runs named in runs/runs.rst: the tile's from run T12 and its sign-off runs S15 and S17, the top's
+from run M12 and its sign-off run S16, all built with commit 62a84ff (runs/mpe_m12.rst). Commits 96f622e (the top's
+clock tree and the repair's slew margin), a3e5310 (the threshold swaps' closing figures) and ebc1d6b (the top's grid)
+change the flow for the next run; no layout has been made from them yet.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +40.9 ps at SS; hold -2.5 ps at FF at one input, bcast_in[67] (miss) | sign-off run S13 |
-| compute clock, top | 938 ps | setup -94.8 ps at SS (13 endpoints), hold -23.8 ps at FF (48 endpoints) (miss) | sign-off run S14 |
-| routing, top | no overflow, no DRC | no overflow, no router violation; DRC, LVS and routing pass | sign-off run S14 |
-| throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` (S14) |
+| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +35.4 ps at SS, hold +2.6 ps | sign-off runs S15, S17 |
+| compute clock, top | 938 ps | setup -143.2 ps at SS (27 endpoints), hold -5.0 ps at FF (20 endpoints) (miss) | sign-off run S16 |
+| routing, top | no overflow, no DRC | no overflow, no router violation; DRC, LVS and routing pass | sign-off run S16 |
+| throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` (S16) |
 | throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.7 (one edge a group) | bench; DR-2, DR-19 open |
-| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S13, S14 |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S13, S14 |
+| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S16, S17 |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S16, S17 |
 | reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` |
-| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 8,818 top flops on chains | `make scan-sim-mpe_tile scan-sim-mpe`, `make check-floorplan-final` (M11) |
-| tile utilization | 58% | 57.9% routed | `make check-targets` (T11) |
-| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (M11) |
-| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (M11) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 3.71% VDD, 3.29% VSS (miss) | sign-off runs S13, S14 |
-| SLVT share | at most 25% of cells per level | tile 18.8%, top 4.5% | `make check-targets` (T11, M11) |
-| power | no target | tile 26.0 mW, top 406.0 mW with the tiles, on the workload | sign-off runs S13, S14 |
-| flat timing | both levels, every corner and mode | setup -138.4 ps (func, SS), hold -38.3 ps (SS, both modes) (miss) | `make flat-timing` on S14's and S13's files |
-| cells | tile about 27,000, top about 18,000 | tile 52,946, top 53,519 placed (32,633 synthesized) | runs T11, M11 |
+| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 8,819 top flops on chains | `make scan-sim-mpe_tile scan-sim-mpe`, `make check-floorplan-final` (M12) |
+| tile utilization | 58% | 57.9% routed | `make check-targets` (T12) |
+| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (M12) |
+| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (M12) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 3.71% VDD, 3.29% VSS (miss; 2.44% and 2.49% with the grid of ebc1d6b on M11's database) | sign-off runs S15, S16; runs/mpe_m12.rst |
+| SLVT share | at most 25% of cells per level | tile 18.7%, top 3.8% | `make check-targets` (T12, M12) |
+| power | no target | tile 26.0 mW, top 406.2 mW with the tiles, on the workload | sign-off runs S15, S16 |
+| flat timing | both levels, every corner and mode | setup -143.2 ps (func, SS), hold -48.6 ps (SS, both modes), inside the top; top to tile -134.3 ps setup (miss) | `make flat-timing` on S16's and S15's files |
+| cells | tile about 27,000, top about 18,000 | tile 52,929, top 53,589 placed (32,682 synthesized) | runs T12, M12 |
 
 ## Closed and open
 
 Closed: the specification (doc/specification.rst, doc/interface.rst) and its review table (doc/design_review.rst); the
-bit-exact reference model and the bench's cases; the full-size RTL of both levels; the self-checking testbench, its
-mutants and its coverage, which CI runs; the four-state reset simulation; constraints by mode for both levels; scan
-stitching and the shift simulation of both levels; both levels from an empty build folder to GDS and views (82
-minutes for the tile, 95 for the top after it); a whole sign-off run of each level. In S14 the top passes routing,
-DRC, LVS, crossings, macros, the power grid, equivalence and gate-level simulation.
+bit-exact reference model and the bench's cases; the full-size RTL of both levels, now frozen; the self-checking
+testbench, its mutants and its coverage, which CI runs; the four-state reset simulation; constraints by mode for both
+levels; scan stitching and the shift simulation of both levels; `make signoff` from a clean checkout through both
+levels' GDS, views and sign-off runs and the project's checks; the tile's sign-off (S17, SIGNOFF PASS). In S16 the
+top passes routing, DRC, LVS, crossings, macros, the power grid, equivalence, gate-level simulation and clock slew.
 
-Open, each in signoff/pending with its figure (runs/mpe_m11.rst has the causes):
+Open, each in signoff/pending with its figure (runs/mpe_m12.rst has the causes):
 
-- The tile's hold at one input port, -2.5 ps at FF (S13), so the top's levels check has no passing tile run. The
-  flow's two-corner session read +6.0 ps there. Commit d3ada26 raises the threshold swaps' hold margin to 10 ps. T11
-  run on from its swaps with it passes `signoff run --only slack` with hold +0.5 ps (runs/mpe_m11.rst); no whole
-  sign-off run has been made of it. The swap stage's own closing figures are wrong after swaps (setup -1,018.4 ps where
-  the final session reads +36.6 ps).
-- The top's setup, -94.8 ps at SS, on the gather's empty reduction into the control's all_idle register. Commit
-  5a8e5aa registers the gather's empty flag (bench, coverage and mutants pass on it; no layout
-  yet).
-- The top's hold at the edge-stream input registers, -23.8 ps at FF, and port skew of 89.2 ps against 46.9 ps at the
-  east bus column. Flat timing finds -138.4 ps of setup into the tiles' coefficient registers: on the routed wires
-  the top register launches 153 ps after the tile register captures: about 75 ps are the 5% early and late derates
-  on about 900 ps of clock that launch and capture do not share, the rest that this register is among the top's late
-  ones (the top's registers spread over 213 ps in S14). The top's mean clock insertion is 912 ps (S14), of which about 340 ps are balancing buffers.
-- 670 pins over the data slew limit at SS and 5 clock pins at 64.0 ps against 60 ps at TT. On the top's die the ECO
-  changes no cell, since one round there costs a detailed route of the whole die.
-- The top's static drop, 3.71% and 3.29% against 2.5%, worst at the tiles' pins.
-- The sign-off command reads one Liberty file a macro, so its top timing takes the tile's latest clock-to-output for
-  hold too, and flat timing (`make flat-timing`) is the check of the boundary.
-- A `make signoff` from a clean checkout in one run, and the engine's rate on batches of very small or of 128-edge
-  groups (DR-2, DR-19).
+- The top's setup, -143.2 ps at SS, on an SRAM address path behind a hold buffer that drives a long net at 343 ps of
+  slew; and the edge-stream input registers' hold, -5.0 ps at FF. The input budgets count from a register of the
+  spine's tree whose clock path shares only the port with the input registers' own, and the 5% derates on both take
+  about 80 ps.
+- Port skew of 113.1 ps against 46.9 ps: the top's register trees spread over 100 ps and more at SS.
+- 584 pins over the data slew limit at SS: the repair at global route kept 10% of margin, where extracted slews run
+  15 to 33% over global-route estimates. Commit 96f622e raises the margin to 30%.
+- The top's static drop, 3.71% and 3.29% against 2.5%. The grid of commit ebc1d6b read 2.44% and 2.49% on M11's
+  routed database in the sign-off command's drop check alone; it has no layout yet.
+- Flat timing (`make flat-timing`): setup -143.2 ps and hold -48.6 ps inside the top, and -134.3 ps of setup from the
+  coefficient store into the tiles' coefficient load registers.
+- The engine's rate on batches of very small or of 128-edge groups (DR-2, DR-19).
+- Commit 96f622e's clock tree (wires split at 100 um, slow leaves cloned) was judged at global route only, on M11's
+  netlist (runs/mpe_m12.rst, trials B2 to B7).
 
-RTL freeze is not declared: the worst setup path of S14 is in the RTL (the gather's empty reduction), and its change
-has no layout yet. The tile's RTL has not changed since commit e618939: 46,210 synthesized cells, 52,946 placed cells,
-8,074.5 um2 of cells and a die of 169.67 x 85.86 um (T11). The top stands at 32,633 synthesized cells (tiles left
-out), 53,519 placed cells and 8,155.6 um2 of cells on a die of 734.83 x 305.91 um (M11).
+RTL freeze is declared at commit 5a8e5aa's RTL. Its layout, runs T12 and M12: the tile has 46,210 synthesized cells,
+52,929 placed cells and 8,073.7 um2 of cells on a die of 169.67 x 85.86 um; the top has 32,682 synthesized cells (tiles
+left out), 53,589 placed cells and 8,177.5 um2 of cells on a die of 734.83 x 305.91 um. The outlines are goals from
+here on. An RTL change after the freeze states in its commit the report, review finding or failing test behind it.
 
 ## Using it
 
