@@ -338,14 +338,17 @@ plus the tile's own insertion delay (about 420 ps at SS), so the tiles' pins mus
 top's registers. The tiles get a trunk of their own, a buffered H from the middle of their eight clock pins, whose
 two tiles in each column face each other across the spine. The top's registers hang from five roots of their own,
 one for each bus edge column, one for the input registers of each pin band and one for the rest, each at the middle
-of its registers, and the tree builder completes each of them. Each SRAM gets a buffer at its clock pin, fed from the net that feeds the nearest register
-leaf buffer, so it sees the clock with the registers around it. Clock wires are then split by repeaters at 100 um, and
-a leaf whose registers see more than 55 ps of slew at SS gets a BUFx24 driver and a clone of it for each 40 um
-cluster of its registers. Buffers are then added ahead of the earliest of the
-six roots (the five and the tiles' H) until each group's mean arrival lies within 12 ps of the latest (the tiles' counting their insertion
-delay). The west bus column, which only takes the bus in, is set 20 ps early, and the east column, which only drives
-it out, 20 ps late, which eases the hold of both port paths and keeps them within the port registers' window around
-the mean. ``ring_clk`` has a tree of its own.
+of its registers. Each bus column, 512 registers in a band 12 um wide along the die's height, gets a tree of its own:
+its registers are halved along the column down to 16 a leaf, each leaf buffer stands at the middle of its registers,
+each buffer above stands halfway between the two that it drives, and a branch longer than 45 um gets evenly spaced
+repeaters. The tree builder completes the other three roots. Each SRAM gets a buffer at its clock pin, fed from the
+net that feeds the nearest register leaf buffer, so it sees the clock with the registers around it. Clock wires are
+then split by repeaters at 100 um, and a leaf whose registers see more than 55 ps of slew at SS gets a BUFx24 driver
+and a clone of it for each 40 um cluster of its registers. Every root (the five and the tiles' H, the tiles counting
+their insertion delay) is then brought to the mean arrival of the latest of them at the start, within half a buffer's
+delay, by a run of buffers ahead of it. The west bus column, which only takes the bus in, is set 10 ps early, and the
+east column, which only drives it out, 10 ps late, which eases the hold of both port paths and keeps them within the
+port registers' window around the mean. ``ring_clk`` has a tree of its own.
 
 Verification
 ------------

@@ -120,8 +120,81 @@ foreach {root group_name} {clk_bus_west bus_west clk_bus_east bus_east clk_edge_
   }
   lappend register_roots $root $net
 }
+# Each bus column is a band 12 um wide along the die's full height, 512 registers in a line.
+# The tree builder's clusters there spread each column's registers over 57 ps at SS on
+# placement wires and 104 ps on the extracted wires of run M12 (port skew 113 ps against
+# 46.9), since each of its third-level buffers fed about ten leaves along 60 um of the column.
+# Each column gets a tree of its own instead: the registers are halved along the column
+# again and again down to 16 a leaf, each leaf buffer stands at the middle of its registers,
+# and each buffer above stands halfway between the two that it drives, so that every
+# register sees the same number of buffers and both branches of every buffer have one
+# length of wire. On run M12's scan database at placement wires, the columns' registers then
+# spread over 8.8 ps (west) and 2.2 ps (east).
+proc bisection_plan {sinks leaf_size} {
+  if {[llength $sinks] <= $leaf_size} {
+    return [list [centre $sinks] $sinks {}]
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set first [bisection_plan [lrange $sorted 0 [expr {$half - 1}]] $leaf_size]
+  set second [bisection_plan [lrange $sorted $half end] $leaf_size]
+  lassign [lindex $first 0] x0 y0
+  lassign [lindex $second 0] x1 y1
+  return [list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] {} [list $first $second]]
+}
+proc bisection_build {block name net plan} {
+  lassign $plan point sinks children
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  set buffers 0
+  set part 0
+  lassign $point x0 y0
+  set span [dbu $block 45]
+  foreach child $children {
+    # A branch longer than 45 um gets evenly spaced repeaters, the same on both branches,
+    # since both are one length. Left to repair_clock_nets, a net of two branches of 107 um
+    # each got a repeater on one of them only, and its registers came 20 ps later.
+    lassign [lindex $child 0] x1 y1
+    set segments [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $span)))}]
+    set feed $net
+    for {set index 1} {$index < $segments} {incr index} {
+      set share [expr {double($index) / $segments}]
+      set feed [clock_buffer $block ${name}_${part}_repeater$index BUFx12_ASAP7_75t_L \
+        [list [expr {int($x0 + $share * ($x1 - $x0))}] [expr {int($y0 + $share * ($y1 - $y0))}]] $feed]
+      incr buffers
+    }
+    set child_net [clock_buffer $block ${name}_$part BUFx12_ASAP7_75t_L [lindex $child 0] $feed]
+    incr buffers [expr {1 + [bisection_build $block ${name}_$part $child_net $child]}]
+    incr part
+  }
+  return $buffers
+}
+set column_buffers 0
+set tree_roots {}
+foreach {root net} $register_roots {
+  if {$root ni {clk_bus_west clk_bus_east}} {
+    lappend tree_roots $root $net
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set plan [bisection_plan $sinks 16]
+  [$block findInst $root] setLocation {*}[lindex $plan 0]
+  incr column_buffers [bisection_build $block $root $net $plan]
+}
+
 set ring_net [[$block findBTerm ring_clk] getNet]
-clock_tree_synthesis -clk_nets [concat [lmap {root net} $register_roots {$net getName}] [$ring_net getName]] \
+clock_tree_synthesis -clk_nets [concat [lmap {root net} $tree_roots {$net getName}] [$ring_net getName]] \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
   -dont_use_dummy_load -apply_ndr none
@@ -227,9 +300,10 @@ foreach {root net} [concat $register_roots [list clk_tile_root [[[$block findIns
   dict set groups $root [sinks_below $net]
 }
 # The west bus column only takes the bus in and the east column only drives it out, so the
-# west one is set 20 ps early and the east one 20 ps late, which eases the hold of both
-# port paths and stays within the port registers' window around the mean.
-set group_offsets {clk_bus_west -20 clk_bus_east 20 clk_edge_inputs 0 clk_node_inputs 0 clk_register_root 0 clk_tile_root 0}
+# west one is set 10 ps early and the east one 10 ps late, which eases the hold of both
+# port paths. At 20 ps (run M12) the two columns alone took 40 ps of the port registers'
+# window of 46.9 ps around their mean.
+set group_offsets {clk_bus_west -10 clk_bus_east 10 clk_edge_inputs 0 clk_node_inputs 0 clk_register_root 0 clk_tile_root 0}
 proc group_means {groups tile_insertion offsets} {
   set means [dict create]
   dict for {root pins} $groups {
@@ -241,21 +315,35 @@ proc group_means {groups tile_insertion offsets} {
   }
   return $means
 }
+# Every group is brought to the latest group's mean at the start, within half a buffer's
+# delay: a group behind it by more than half a buffer gets the run of buffers that is nearest
+# to its gap, sized by the delay that each buffer has added to that group so far. The loop
+# before this moved the earliest group to the latest each step and overshot by up to one
+# buffer: on run M12's scan database with the column trees, 12 steps left the means 22 ps
+# apart.
 set balance_lines {}
-set buffer_delay 25.0
 set buffers 0
-for {set step 0} {$step < 12} {incr step} {
+set buffer_delay [dict create]
+set target [tcl::mathfunc::max {*}[dict values [group_means $groups $tile_insertion $group_offsets]]]
+for {set step 0} {$step < 24} {incr step} {
   set means [group_means $groups $tile_insertion $group_offsets]
   lappend balance_lines "balance step $step: [join [lmap {root mean} $means {format {%s %.1f} $root $mean}] {, }] ps"
-  set order [lsort -real -stride 2 -index 1 $means]
-  lassign $order early_root early_mean
-  set gap [expr {[lindex $order end] - $early_mean}]
-  if {$gap < 12} {
+  set early_root ""
+  set early_gap 0
+  dict for {root mean} $means {
+    set delay [expr {[dict exists $buffer_delay $root] ? [dict get $buffer_delay $root] : 25.0}]
+    set gap [expr {$target - $mean}]
+    if {$gap > $delay / 2 && $gap > $early_gap} {
+      set early_root $root
+      set early_gap $gap
+    }
+  }
+  if {$early_root eq ""} {
     break
   }
-
-  # a run of buffers sized by the delay that each has added so far
-  set count [expr {max(1, int(($gap - 6) / $buffer_delay))}]
+  set early_mean [dict get $means $early_root]
+  set delay [expr {[dict exists $buffer_delay $early_root] ? [dict get $buffer_delay $early_root] : 25.0}]
+  set count [expr {max(1, int(round($early_gap / $delay)))}]
   set root_inst [$block findInst $early_root]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[[$root_inst findITerm A] getNet] getName] \
@@ -266,7 +354,7 @@ for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
   set added [expr {[dict get [group_means $groups $tile_insertion $group_offsets] $early_root] - $early_mean}]
   if {$added > 0} {
-    set buffer_delay [expr {$added / $count}]
+    dict set buffer_delay $early_root [expr {$added / $count}]
   }
 }
 set tree_slack [slack_lines {SS FF}]
@@ -317,4 +405,4 @@ write_tree_reports $block $build_dir/report [concat $balance_lines \
   [list "after the tree, before repair"] $tree_slack \
   [list "budgets read again"] $budget_slack \
   [list "after repair"] [slack_lines {SS FF}] \
-  [list "trunk_nets_with_rule $trunk_nets" "leaf_drivers_resized $leaf_drivers_resized" "leaf_drivers_cloned $leaf_drivers_cloned"]]
+  [list "trunk_nets_with_rule $trunk_nets" "bus_column_buffers $column_buffers" "leaf_drivers_resized $leaf_drivers_resized" "leaf_drivers_cloned $leaf_drivers_cloned"]]
