@@ -489,8 +489,75 @@ cells, taps, tree and repair buffers included, fill left out.
      - 53,589
      - 8,177
 
+   * - T13
+     - mpe_tile
+     - 5a8e5aa (tile RTL of e618939)
+     - release run: make -j2 signoff in a clean clone of 2b23499, empty build folder; figures after the threshold swaps
+     - +38.4
+     - 0
+     - +3.4 FF
+     - 0
+     - 0
+     - 52,857
+     - 8,067
+   * - S18
+     - mpe_tile
+     - 5a8e5aa
+     - sign-off of T13 in the release run: SIGNOFF PASS, 27 checks, lock included
+     - +38.4
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 52,857
+     - 8,067
+   * - M13
+     - mpe
+     - 5a8e5aa, tile views of T13
+     - release run of 2b23499: clock wires at 100 um, 30% slew margin, grid of ebc1d6b; figures after the threshold swaps
+     - -24.9
+     - -462
+     - -12.8 FF
+     - 0
+     - 0
+     - 55,945
+     - 8,574
+   * - S19
+     - mpe
+     - 5a8e5aa
+     - sign-off of M13 (-j 7, after the release run's own was stopped): SIGNOFF FAIL; ir passes (stale row), slack, clocks, electrical open; drc, levels, record fail
+     - -24.9
+     - -501
+     - -12.8 FF
+     - 0
+     - 8 markers (M7.S.2)
+     - 55,945
+     - 8,574
+   * - S20
+     - mpe_tile
+     - 5a8e5aa
+     - sign-off of T13 again, to restore its folder: SIGNOFF PASS, 27 checks
+     - +38.4
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 52,857
+     - 8,067
+   * - M14
+     - mpe
+     - 5a8e5aa, tile views of T13
+     - commit 5806fe0 (bus columns' own trees, new balancing) from M13's scan database, project folder; no sign-off run yet
+     - +2.0
+     - 0
+     - -6.4 FF
+     - 0
+     - 0
+     - 55,842
+     - 8,570
+
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16). T4's slack is from global route
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14). T4's slack is from global route
 with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
 off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.

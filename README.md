@@ -8,42 +8,44 @@ message. One logic-only tile, `mpe_tile`, is placed eight times in the top, `mpe
 eight queues, the gather and scatter crossbars, the coefficient store, the node-update port, the register-ring node
 and all 25 SRAM macros.
 
-![mpe_tile routed, run T12: cells coloured by lane, clock nets drawn](runs/mpe_tile_route.png)
+![mpe_tile routed, run T13: cells coloured by lane, clock nets drawn](runs/mpe_tile_route.png)
 
-![mpe routed, run M12: the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m12.png)
+![mpe routed, run M14 (commit 5806fe0): the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m14.png)
 
-The tile is signed off: sign-off run S17 on run T12 ends in SIGNOFF PASS (26 checks). The top is not: its sign-off
-run S16 on run M12 ends in SIGNOFF FAIL with 23 checks passed, five open with their misses in signoff/pending (ir,
-slack, clocks, electrical, and levels, which passes since S17), and the record check failed on the moved setup
-figure, which runs/signoff.csv now holds. T12, M12, S15 and S16 come from one `make -j2 signoff` in a clean clone of
-commit 62a84ff with an empty build folder (about four hours), the first run of the whole chain in one command.
+The tile is signed off: sign-off runs S18 and S20 on run T13 end in SIGNOFF PASS (27 checks, the lock included).
+The top is not: its sign-off run S19 on run M13 ends in SIGNOFF FAIL with 23 checks passed. Slack, clocks and
+electrical are open with their misses in signoff/pending; ir failed only on its stale row (the drop now passes);
+drc found eight M7 end-spacing markers at the north pin band; levels and record failed because the tile's sign-off
+folder had been emptied when S19 ran (see runs/mpe_m13.rst). T13 and M13 come from one `make -j2 signoff` in a clean
+clone of commit 2b23499 with an empty build folder; S19 and S20 were run on its files after that run was stopped.
+Run M14 (commit 5806fe0, the bus columns' own clock trees) meets setup at SS after its threshold swaps in the flow's
+own timing and has no sign-off run yet.
 
 ## Targets and results
 
-Figures are from the runs named in runs/runs.rst: the tile's from run T12 and its sign-off runs S15 and S17, the top's
-from run M12 and its sign-off run S16, all built with commit 62a84ff (runs/mpe_m12.rst). Commits 96f622e (the top's
-clock tree and the repair's slew margin), a3e5310 (the threshold swaps' closing figures) and ebc1d6b (the top's grid)
-change the flow for the next run; no layout has been made from them yet.
+Figures are from the runs named in runs/runs.rst: the tile's from run T13 and its sign-off runs S18 and S20, the top's
+from run M13 and its sign-off run S19, all built with commit 2b23499 (runs/mpe_m13.rst), unless a row names run M14
+(commit 5806fe0), whose figures are the flow's own.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +35.4 ps at SS, hold +2.6 ps | sign-off runs S15, S17 |
-| compute clock, top | 938 ps | setup -143.2 ps at SS (27 endpoints), hold -5.0 ps at FF (20 endpoints) (miss) | sign-off run S16 |
-| routing, top | no overflow, no DRC | no overflow, no router violation; DRC, LVS and routing pass | sign-off run S16 |
-| throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` (S16) |
+| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +38.4 ps at SS, hold +3.4 ps | sign-off runs S18, S20 |
+| compute clock, top | 938 ps | setup -24.9 ps at SS (36 endpoints), hold -12.8 ps at FF (3 endpoints) (miss); run M14 in the flow: setup +2.0 ps, hold -6.4 ps at FF | sign-off run S19; runs/mpe_m13.rst |
+| routing, top | no overflow, no DRC | no overflow, no router violation; LVS and routing pass; DRC: 8 markers of M7.S.2 at the north pin band (miss) | sign-off run S19 |
+| throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` (S19) |
 | throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.7 (one edge a group) | bench; DR-2, DR-19 open |
-| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S16, S17 |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S16, S17 |
+| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S19, S20 |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S19, S20 |
 | reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` |
-| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 8,819 top flops on chains | `make scan-sim-mpe_tile scan-sim-mpe`, `make check-floorplan-final` (M12) |
-| tile utilization | 58% | 57.9% routed | `make check-targets` (T12) |
-| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (M12) |
-| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (M12) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 3.71% VDD, 3.29% VSS (miss; 2.44% and 2.49% with the grid of ebc1d6b on M11's database) | sign-off runs S15, S16; runs/mpe_m12.rst |
-| SLVT share | at most 25% of cells per level | tile 18.7%, top 3.8% | `make check-targets` (T12, M12) |
-| power | no target | tile 26.0 mW, top 406.2 mW with the tiles, on the workload | sign-off runs S15, S16 |
-| flat timing | both levels, every corner and mode | setup -143.2 ps (func, SS), hold -48.6 ps (SS, both modes), inside the top; top to tile -134.3 ps setup (miss) | `make flat-timing` on S16's and S15's files |
-| cells | tile about 27,000, top about 18,000 | tile 52,929, top 53,589 placed (32,682 synthesized) | runs T12, M12 |
+| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 8,819 top flops on chains | `make scan-sim-mpe_tile scan-sim-mpe`, `make check-floorplan-final` (T13, M13) |
+| tile utilization | 58% | 57.9% routed | `make check-targets` (T13) |
+| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (M13) |
+| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (M13) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 2.26% VDD, 1.92% VSS | sign-off runs S18, S19 |
+| SLVT share | at most 25% of cells per level | tile 18.6%, top 3.6% | `make check-targets` (T13, M13) |
+| power | no target | tile 25.9 mW, top 406.0 mW with the tiles, on the workload | sign-off run S18; `--only levels,power` on M13 after S20 |
+| flat timing | both levels, every corner and mode | func SS only so far: setup -62.8 ps top to tile and -46.1 ps tile to top, hold -23.9 ps (miss); the other corners and modes did not finish in the session | `make flat-timing` on S19's and S20's files |
+| cells | tile about 27,000, top about 18,000 | tile 52,857, top 55,945 placed (32,682 synthesized) | runs T13, M13 |
 
 ## Closed and open
 
@@ -51,25 +53,27 @@ Closed: the specification (doc/specification.rst, doc/interface.rst) and its rev
 bit-exact reference model and the bench's cases; the full-size RTL of both levels, now frozen; the self-checking
 testbench, its mutants and its coverage, which CI runs; the four-state reset simulation; constraints by mode for both
 levels; scan stitching and the shift simulation of both levels; `make signoff` from a clean checkout through both
-levels' GDS, views and sign-off runs and the project's checks; the tile's sign-off (S17, SIGNOFF PASS). In S16 the
-top passes routing, DRC, LVS, crossings, macros, the power grid, equivalence, gate-level simulation and clock slew.
+levels' GDS, views and sign-off runs and the project's checks; the tile's sign-off (S18 and S20, SIGNOFF PASS). In
+S19 the top passes routing, LVS, crossings, macros, the power grid, the static drop (2.26% and 1.92%), equivalence,
+gate-level simulation and the edge-stream inputs' hold.
 
-Open, each in signoff/pending with its figure (runs/mpe_m12.rst has the causes):
+Open, each in signoff/pending with its figure (runs/mpe_m13.rst has the causes):
 
-- The top's setup, -143.2 ps at SS, on an SRAM address path behind a hold buffer that drives a long net at 343 ps of
-  slew; and the edge-stream input registers' hold, -5.0 ps at FF. The input budgets count from a register of the
-  spine's tree whose clock path shares only the port with the input registers' own, and the 5% derates on both take
-  about 80 ps.
-- Port skew of 113.1 ps against 46.9 ps: the top's register trees spread over 100 ps and more at SS.
-- 584 pins over the data slew limit at SS: the repair at global route kept 10% of margin, where extracted slews run
-  15 to 33% over global-route estimates. Commit 96f622e raises the margin to 30%.
-- The top's static drop, 3.71% and 3.29% against 2.5%. The grid of commit ebc1d6b read 2.44% and 2.49% on M11's
-  routed database in the sign-off command's drop check alone; it has no layout yet.
-- Flat timing (`make flat-timing`): setup -143.2 ps and hold -48.6 ps inside the top, and -134.3 ps of setup from the
-  coefficient store into the tiles' coefficient load registers.
+- The top's setup, -24.9 ps at SS (36 endpoints, a queue's write_ready into the feeder), and hold, -12.8 ps at FF (3
+  endpoints inside the gather), in S19. Run M14 reads +2.0 ps and -6.4 ps in the flow's own timing, not yet in a
+  sign-off run. The top's ECO stage measures and changes no cell, so the last hold and slew misses have no repair
+  after the detailed route.
+- Port skew, 80.6 ps against 46.9 ps in S19. In M14 the bus columns spread over 6.9 and 2.3 ps, but the roots'
+  means, balanced on placement wires, lie 60 ps apart on the routed wires (analysis script, runs/mpe_m13.rst).
+- Clock slew at TT, 132.4 ps against 60 ps on 24 pins in S19: registers that stand far from their leaf buffer after
+  the global-route repair.
+- 115 pins over the data slew limit at SS (584 in S16).
+- DRC: eight markers of M7.S.2 among the node port's pins at the north edge (S19's sample of windows).
+- The levels and record checks of S19 failed on a tile sign-off folder emptied in the middle of the run and on
+  figures that moved. levels and power pass when run again after S20; runs/signoff.csv still holds S16's figures.
+- Flat timing (`make flat-timing`) of M13 with T13, func mode at SS: setup -62.8 ps from the top into the tiles and
+  -46.1 ps from the tiles into the top, hold -23.9 ps. The other three runs did not finish in the session.
 - The engine's rate on batches of very small or of 128-edge groups (DR-2, DR-19).
-- Commit 96f622e's clock tree (wires split at 100 um, slow leaves cloned) was judged at global route only, on M11's
-  netlist (runs/mpe_m12.rst, trials B2 to B7).
 
 RTL freeze is declared at commit 5a8e5aa's RTL. Its layout, runs T12 and M12: the tile has 46,210 synthesized cells,
 52,929 placed cells and 8,073.7 um2 of cells on a die of 169.67 x 85.86 um; the top has 32,682 synthesized cells (tiles
