@@ -258,10 +258,11 @@ tree stamp and ``make`` would have built the top again:
 - ``scripts/check_floorplan.py``: PASS, 17 chains through all 8,819 top flops; no signal wire above the top layer
   of either level.
 - The release run's scan shift simulations of both levels passed (T13's and M13's scan netlists).
-- ``make flat-timing`` on S19's and S20's files, func mode at SS (14 minutes at 4 threads): setup -62.8 ps from the
-  top into the tiles and -46.1 ps from the tiles into the top (+2.5 ps in M12), hold -23.9 ps, tile to tile +399.7
-  and +185.0 ps. The shorter top tree moved the tiles' launch against the top's registers. The runs at FF and in
-  shift mode were still running when the session's work was committed, and are not recorded.
+- ``make flat-timing`` on S19's and S20's files (27 minutes at 4 threads, beside other runs): ``flat timing FAIL:
+  func SS setup -62.8 hold -23.9, func FF setup 143.5 hold -15.3, shift SS setup 5630.7 hold -23.9, shift FF setup
+  5767.4 hold -15.3 (ps)``. At SS, top to tile -62.8 ps of setup (M12: -134.3) and tile to top -46.1 ps (M12: +2.5),
+  tile to tile +399.7 and +185.0 ps; at FF, tile to top hold -15.3 ps. The shorter top tree moved the tiles' clock
+  against the top's registers: the top-to-tile setup gained and the tile-to-top paths lost.
 
 Next
 ----

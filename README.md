@@ -44,7 +44,7 @@ from run M13 and its sign-off run S19, all built with commit 2b23499 (runs/mpe_m
 | static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.29%; top 2.26% VDD, 1.92% VSS | sign-off runs S18, S19 |
 | SLVT share | at most 25% of cells per level | tile 18.6%, top 3.6% | `make check-targets` (T13, M13) |
 | power | no target | tile 25.9 mW, top 406.0 mW with the tiles, on the workload | sign-off run S18; `--only levels,power` on M13 after S20 |
-| flat timing | both levels, every corner and mode | func SS only so far: setup -62.8 ps top to tile and -46.1 ps tile to top, hold -23.9 ps (miss); the other corners and modes did not finish in the session | `make flat-timing` on S19's and S20's files |
+| flat timing | both levels, every corner and mode | func SS: setup -62.8 ps top to tile and -46.1 ps tile to top, hold -23.9 ps; func FF hold -15.3 ps tile to top; shift mode the same hold (miss) | `make flat-timing` on S19's and S20's files |
 | cells | tile about 27,000, top about 18,000 | tile 52,857, top 55,945 placed (32,682 synthesized) | runs T13, M13 |
 
 ## Closed and open
@@ -71,8 +71,8 @@ Open, each in signoff/pending with its figure (runs/mpe_m13.rst has the causes):
 - DRC: eight markers of M7.S.2 among the node port's pins at the north edge (S19's sample of windows).
 - The levels and record checks of S19 failed on a tile sign-off folder emptied in the middle of the run and on
   figures that moved. levels and power pass when run again after S20; runs/signoff.csv still holds S16's figures.
-- Flat timing (`make flat-timing`) of M13 with T13, func mode at SS: setup -62.8 ps from the top into the tiles and
-  -46.1 ps from the tiles into the top, hold -23.9 ps. The other three runs did not finish in the session.
+- Flat timing (`make flat-timing`) of M13 with T13: setup -62.8 ps from the top into the tiles and -46.1 ps from
+  the tiles into the top at SS, hold -23.9 ps at SS and -15.3 ps at FF (tile to top), the same hold in shift mode.
 - The engine's rate on batches of very small or of 128-edge groups (DR-2, DR-19).
 
 RTL freeze is declared at commit 5a8e5aa's RTL. Its layout, runs T12 and M12: the tile has 46,210 synthesized cells,
