@@ -196,6 +196,25 @@ module mpe (
     );
   end
 
+  // The layer start and the shift counts leave mpe_ctrl at the spine centre and are registered again at
+  // each tile's spine edge in the same way.
+  logic [7:0]        tile_start_staged;
+  logic [7:0][4:0]   tile_weight_shift_staged;
+  logic [7:0][4:0]   tile_message_shift_staged;
+
+  for (genvar t = 0; t < 8; t++) begin : g_ctrl
+    mpe_ctrl_stage u_stage (
+      .clk               (clk),
+      .reset             (reset),
+      .in_start          (tile_start),
+      .in_weight_shift   (tile_weight_shift),
+      .in_message_shift  (tile_message_shift),
+      .out_start         (tile_start_staged[t]),
+      .out_weight_shift  (tile_weight_shift_staged[t]),
+      .out_message_shift (tile_message_shift_staged[t])
+    );
+  end
+
   // tiles: t % 4 is the column from the west, t / 4 the row from the south
   for (genvar t = 0; t < 8; t++) begin : g_tile
     mpe_tile u_tile (
@@ -218,9 +237,9 @@ module mpe (
       .coeff_valid        (tile_coeff_valid[t]),
       .coeff_addr         (tile_coeff_addr[t]),
       .coeff_data         (tile_coeff_data[t]),
-      .ctrl_start         (tile_start),
-      .ctrl_weight_shift  (tile_weight_shift),
-      .ctrl_message_shift (tile_message_shift),
+      .ctrl_start         (tile_start_staged[t]),
+      .ctrl_weight_shift  (tile_weight_shift_staged[t]),
+      .ctrl_message_shift (tile_message_shift_staged[t]),
       .ctrl_idle          (tile_idle[t]),
       .scan_en            (scan_en),
       .scan_in            (scan_in[2 * t +: 2]),

@@ -251,15 +251,16 @@ estimate_parasitics -placement
 lassign [repair_clock_slew $block [slow_clock_drivers 55]] leaf_drivers_resized leaf_drivers_cloned
 
 # The tree builder can give a leaf one register far from the others, whose slew the placement
-# estimate understates, so every leaf whose registers spread over more than 40 um is split
-# into clusters, each with a clone of the driver.
+# estimate understates, so every leaf whose registers spread over more than 25 um is split
+# into clusters, each with a clone of the driver. Such a register can lie beyond a macro from
+# its leaf, and its wire then runs round the macro.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match clkbuf_leaf* [[$iterm getInst] getName]]} {
-      incr leaf_drivers_cloned [clone_clock_driver $block [[$iterm getInst] getName] 40]
+      incr leaf_drivers_cloned [clone_clock_driver $block [[$iterm getInst] getName] 25]
     }
   }
 }
@@ -376,6 +377,7 @@ set tree_slack [slack_lines {SS FF}]
 # Port budgets follow the tree, so the constraints are read again now that it stands.
 read_tree_constraints
 estimate_parasitics -placement
+puts [join [tighten_port_references] \n]
 set budget_slack [slack_lines {SS FF}]
 
 # The srams' inputs need about 50 ps of hold at every corner, and flat timing at the tile

@@ -1,13 +1,77 @@
-# what the routed wires leave, measured without a change
+# The top's ECO, sourced by flow/eco.tcl once the routed wires are read and its procedures are
+# defined: the tile's repair on the extracted wires, then every signal net routed again along
+# the new guides. Routing only the changed nets stopped on a pin without an access point on a
+# net that the repair had not touched (DRT-1231), as it did on the tile, and its first passes
+# visit the whole die all the same.
+set reference_lines [tighten_port_references]
+set tightened [slack_lines {SS FF}]
+set clock_resized 0
+set clock_cloned 0
+set enables_split 0
+set hold_patched 0
+global_route -start_incremental
+
+# clock leaves that still see a slow edge on the extracted wires, and crowded scan enables
+lassign [repair_clock_slew $block $slow_drivers] clock_resized clock_cloned
+foreach name $slow_enables {
+  incr enables_split [split_crowded_net $block $name 32]
+}
+
+# Slew and capacitance with a margin of 10%, since the reroute moves each net's slew by a few
+# percent; setup only where it fails; hold 8 ps past zero at both corners.
+repair_design -slew_margin 10 -cap_margin 10
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -repair_tns 100
+}
+repair_timing -hold -hold_margin $hold_margin
+set hold_patched [patch_hold $hold_margin hold_patch]
+
+legalize_changed $block $places_before
+
+set pins_after [net_pins $block]
+set places_after [cell_places $block]
+set moved 0
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    incr moved
+  }
+}
+set changed_nets 0
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    incr changed_nets
+  }
+}
 set nets_renamed [rename_clashing_nets $block]
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+set routed_all 0
+set route_seconds 0
+if {$changed_nets > 0 || $moved > 0} {
+  destroy_signal_wires $block
+  # the detailed route stage's thread count on this level (ROUTE_THREADS_mpe in flow/backend.mk)
+  set_thread_count 14
+  set start [clock seconds]
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  set route_seconds [expr {[clock seconds] - $start}]
+  set_thread_count 8
+  set routed_all 1
+}
+set violations 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type:} [file_text $report_dir/eco_drc.rpt]]
+}
+if {$violations > 0} {
+  error "eco: $violations routing violations after the reroute ($report_dir/eco_drc.rpt)"
+}
 global_connect
-set hold_ends [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 
 write_db $build_dir/eco.odb
 
-write_summary $report_dir/eco.txt [concat [list "before the ECO, extracted"] $before [list \
-  "cells changed 0" \
-  "slew_violations [sta::max_slew_violation_count]" \
-  "capacitance_violations [sta::max_capacitance_violation_count]" \
-  "hold_endpoints_below_zero $hold_ends" \
+write_summary $report_dir/eco.txt [concat [list "before the ECO, extracted"] $before $reference_lines \
+  [list "with the port delays given again"] $tightened [list \
+  "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" \
+  "enable_buffers_added $enables_split" "hold_buffers_patched $hold_patched" \
+  "moved_cells $moved" "changed_nets $changed_nets" "all_nets_routed $routed_all" \
+  "detailed route $route_seconds s" "drc_violations $violations" \
   "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"]]

@@ -13,20 +13,23 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Rows in the spine, channels, bands and edge columns take M1 rails and M2 followpins, tied
-# up to M6 by M5 straps. M6 and M7 straps cover the whole block, and M8 and M9 carry the
-# feed from the bumps, whose sites lie on one M9 strap of each rail in every 50 um. A first
-# grid dropped 5.9% with most of it along M7 and M8 (run M8); with twice their straps, 3.71%
-# on VDD and 3.29% on VSS (S14 on run M11) against 2.5%. The same routed database with M7
-# pairs every 5.4 um and four 2.0 um straps of each rail in every 50 um on M8 and on M9
-# dropped 2.44% and 2.49% (sign-off's drop check alone, its signal wires left as they were).
+# up to M6 by M5 straps. M6 and M7 straps cover the whole block, and M8 and M9 carry the feed
+# from the bumps, whose sites lie on one M9 strap of each rail in every 50 um. Most of the drop
+# lies along M7 and M8, so each rail has an M7 strap every 5.4 um and four 2.0 um straps in
+# every 50 um on M8 and on M9. The drop run feeds each tile at the middle of its M5 pins, up to
+# 5.4 um along a 0.12 um strap from the nearest M6 pair, and the two tile rows' middles lie
+# 4.6 um apart in the pairs' 10.8 um pitch, so the pairs stand 2.3 um from each. Over the
+# spine's macros M6 carries the west-east routes, which leaves no room for a finer pitch.
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.89
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 4.0
-# 2.0 um is the widest strap that the kit allows on M8 and M9
-foreach offset {10.0 16.25 22.5 28.75} {
+# 2.0 um is the widest strap that the kit allows on M8 and M9. The last M8 strap ends 0.58 um
+# below the north edge: at 0.08 um, the M7 landings of its vias stood 11 nm from the node-update
+# pins on M7, against the layer's 40 nm end-to-end spacing.
+foreach offset {9.5 15.75 22.0 28.25} {
   add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
   add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
 }

@@ -183,6 +183,8 @@ for {set step 0} {$step < 16 && $widest > $port_window - $balance_margin} {incr 
 }
 # the swaps are timed incrementally, and the result on wires read again
 read_wires
+# the port budgets against the moved clocks, for the swaps that follow
+lappend balance_lines {*}[tighten_port_references]
 lassign [port_spread $group_pins] widest offsets
 lappend balance_lines [format "port clocks after: widest %.1f ps, %s" $widest \
   [join [lmap {root offset} $offsets {format "%s %+.1f" $root $offset}] ", "]]
