@@ -233,6 +233,9 @@ Structure
    * - ``mpe_coeff_stage``
      - top
      - the broadcast registered again at each tile's spine edge, eight instances
+   * - ``mpe_ctrl_stage``
+     - top
+     - the layer start and shift counts registered again at each tile's spine edge, eight instances
    * - ``mpe_node_port``
      - top
      - node-update reads of messages and writes of features
@@ -401,7 +404,10 @@ then take 2 x (938 - 30 - 469) = 878 ps of the 908 ps that the flat path has, an
 
 The coefficient broadcast leaves the store at the spine centre and is registered again in a stage at each tile's
 spine edge (``mpe_coeff_stage``), so that it also meets a register a few micrometres from the tile. The broadcast
-counts as busy until the stages have passed the last word, one cycle longer than the store alone.
+counts as busy until the stages have passed the last word, one cycle longer than the store alone. The layer start
+and the layer's shift counts leave ``mpe_ctrl`` at the spine centre too, and are registered again in the same way
+(``mpe_ctrl_stage``). A tile therefore starts one cycle after the feeder is told to run, which no edge can overtake,
+because every edge passes the feeder's output register and the queue's SRAM before it reaches a tile.
 
 The minimum delays stay at 0. A spine input is launched by a top port register, and sign-off lets a port register
 see the clock up to 46.9 ps (5% of the period) before the mean from which the tile's budgets count. The earliest
@@ -526,7 +532,10 @@ The static drop limit of 3% of the supply on each rail is shared between the lev
 the top's: 0.5% inside the tile, from its M5 pins to its cells, and 2.5% in the top, from the bumps to the tiles'
 pins and to the top's own cells and SRAMs. The tile's grid has M1 rails, M2 followpins and M5 straps. The top adds M5
 straps over its rows and over each SRAM, M6 straps with a pair every 10.8 um, M7 straps with a pair every 5.4 um,
-and M8 and M9 straps that take the feed. The bump sites lie on the M9 straps, with each rail's bumps 50 um apart
+and M8 and M9 straps that take the feed. The drop run applies each tile's current at the middle of its M5 pins, so
+the M6 pairs are placed 2.3 um from the middle of each tile row (the two rows' middles lie 4.6 um apart in the
+pairs' pitch). Over the spine's SRAMs M6 is the only west-to-east routing layer, which leaves no room for a finer
+M6 pitch. The topmost M8 strap ends 0.58 um below the north edge, clear of the node-update pins on M7. The bump sites lie on the M9 straps, with each rail's bumps 50 um apart
 and the two rails interleaved every 25 um. Each rail has four 2.0 um straps on M9 and four on M8 in every 50 um,
 and its bumps sit where the first M9 strap crosses the first M8 strap. A first grid, with M7 pairs every 21.6 um and one M8 strap a rail, dropped 5.9% (sign-off
 run S11). Scaling each layer's resistance in that run's drop analysis showed most of the drop along M7 and M8, and

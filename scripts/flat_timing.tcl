@@ -1,5 +1,6 @@
 # usage: sta -no_init -exit scripts/flat_timing.tcl, with the FLAT_* variables of flow/checks.mk
 source flow/common.tcl
+source flow/lib.tcl
 source flow/mpe/setup.tcl
 
 proc setting {name default} {
@@ -238,7 +239,45 @@ if {!$no_parasitics} {
 }
 
 # constraints
-quiet "reading $sdc" [list read_sdc $sdc]
+# The top's sign-off counts its port budgets from the mean clock arrival at its own registers,
+# since the tiles are blocks there. Flat, the tiles' registers would join that mean and move
+# every top port's budget, so the copy read here leaves them out.
+proc in_tile {pin} {
+  set name [get_full_name $pin]
+  foreach prefix $::tile_prefixes {
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set helper "source /opt/signoff/sdc.tcl"
+set text [file_text $sdc]
+set at [string first $helper $text]
+if {$at < 0} {
+  give_up "no line '$helper' in $sdc"
+}
+set at [expr {$at + [string length $helper]}]
+set patch {
+rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+proc ::clock_arrival::latencies {{skip {}}} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+    dict for {pin corners} $pins {
+      if {![in_tile $pin]} {
+        dict set found $clock $pin $corners
+      }
+    }
+  }
+  return $found
+}}
+set text [string range $text 0 [expr {$at - 1}]]$patch[string range $text $at end]
+set flat_sdc $out_dir/[file rootname [file tail [info script]]]_$mode.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+note "port budgets:  from the top's own registers ($flat_sdc)"
+quiet "reading $sdc" [list read_sdc $flat_sdc]
 set_operating_conditions -analysis_type on_chip_variation
 if {!$no_parasitics} {
   set_propagated_clock [all_clocks]
@@ -278,12 +317,17 @@ proc end_line {path_end} {
 }
 
 set worst {}
+set block_details {}
 foreach delay {max min} {
   set ends [worst_ends -path_delay $delay]
   if {![llength $ends]} {
     give_up "no timed path for $delay delay"
   }
   dict set worst $delay [slack_ps [lindex $ends 0]]
+  lappend block_details "" "whole block, [dict get {max setup min hold} $delay], worst endpoints:"
+  foreach path_end [lrange $ends 0 9] {
+    lappend block_details [end_line $path_end]
+  }
 }
 note ""
 note "worst setup slack   [dict get $worst max] ps"
@@ -320,7 +364,7 @@ set crossings [list \
 
 note ""
 note [format "%-14s %10s %10s" "crossing" "setup ps" "hold ps"]
-set details {}
+set details $block_details
 foreach {crossing options} $crossings {
   set row {}
   foreach delay {max min} {
