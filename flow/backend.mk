@@ -28,7 +28,7 @@ cts-%: scan-%
 	done
 
 # global routing with its repair, then detailed routing, each a stage of its own. The top's
-# detailed route runs alone on the machine, at 14 threads (run M10 took 6,912 s at 8).
+# detailed route runs alone on the machine, at 14 threads.
 ROUTE_THREADS_mpe_tile := 8
 ROUTE_THREADS_mpe := 14
 route-%: cts-%

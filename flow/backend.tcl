@@ -143,12 +143,11 @@ proc legalize_changed {block places_before} {
   check_placement -verbose
 }
 
-# Clock pins must see a sharp edge (60 ps at TT), so a clock buffer that drives a net whose
-# sinks see more than 65 ps at SS is made the largest, and since the wire's resistance rules
-# a spread net, its sinks are split into clusters no wider than 40 um: the cluster nearest
-# the buffer keeps it, and each other one gets a clone of the buffer at its centre. Run S3
-# had a leaf with sinks at both ends of the tile. The drivers are found before global
-# routing turns incremental, which leaves no parasitics to time with.
+# clock pins must see a sharp edge (60 ps at TT), so a clock buffer whose sinks see more than
+# 65 ps at SS is made the largest. Wire resistance rules a spread net, so its sinks are also
+# split into clusters no wider than 40 um, and each cluster away from the buffer gets a clone
+# of it at its centre. The drivers are found before global routing turns incremental, which
+# leaves no parasitics to time with.
 proc slow_clock_drivers {{limit 65}} {
   set drivers [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -261,11 +260,9 @@ proc repair_clock_slew {block drivers {span 40}} {
   return [list $resized $cloned]
 }
 
-# Hold repair leaves a few endpoints short in every round (RSZ-0064): run M10's tree left
-# u_feeder.in_data[63] at -71 ps (SS) behind a port buffer with a second load. Each endpoint
-# still short gets hold buffers of its own at its pin, one at a time, while its setup has
-# room for one more (an HB4xp67 at RVT takes about 73 ps at SS). Each call names its buffers
-# with a prefix of its own.
+# hold repair leaves a few endpoints short in every round (RSZ-0064), so each endpoint still
+# short gets hold buffers of its own at its pin, one at a time, while its setup has room for
+# one more (an HB4xp67 at RVT takes about 73 ps at SS)
 proc patch_hold {margin prefix} {
   set patched 0
   set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]

@@ -37,10 +37,8 @@ proc net_pins {block} {
   return $pins
 }
 
-# Run S6 had 95 scan-enable pins within 15 um behind one BUFx24, fed through 1 kohm of thin
-# wire, and the far pins saw 335 ps against 320 after the full reroute. Repair does not split
-# a net whose driver is already the largest buffer, so a buffer whose SE pins see more than
-# 250 ps gets a clone for every 32 of them, each at the centre of its share.
+# repair does not split a net whose driver is already the largest buffer, so a buffer whose
+# SE pins see more than 250 ps gets a clone for every 32 of them, each at the centre of its share
 proc slow_enable_drivers {limit} {
   set drivers [dict create]
   foreach pin [get_pins -hierarchical */SE] {
@@ -114,11 +112,9 @@ set places_before [cell_places $block]
 set slow_drivers [slow_clock_drivers]
 set slow_enables [slow_enable_drivers 250]
 
-# A net that bears the name of an instance (the top's clock roots and delay buffers, made by
-# insert_buffer with one name for both) gives SPEF nodes such as clk_tile_root:65, which the
-# reader takes for a pin of that instance and drops (STA-1652): 37 clock nets of run M6 bear
-# an instance's name, and the first 1,000 warnings on its route.spef name 36 of them. Such a
-# net takes the suffix _net before it is routed.
+# a net named after an instance gives SPEF nodes such as clk_tile_root:65, which the reader
+# takes for pins of that instance and drops (STA-1652), so such a net takes the suffix _net
+# before it is routed
 proc rename_clashing_nets {block} {
   set renamed 0
   foreach net [$block getNets] {
@@ -165,11 +161,10 @@ foreach name $slow_enables {
   incr enables_split [split_crowded_net $block $name 32]
 }
 
-# The nets that repair makes are timed without wires (EST-0027) until they are routed, and the
-# threshold swaps after extraction mend what that hides. Placement estimates for them stopped
-# the top's setup repair within the incremental routes (GRT-0703, run M10).
-# The reroute moves each net's slew by a few percent, so slew and capacitance are repaired
-# with a margin of 10%.
+# the nets that repair makes are timed without wires (EST-0027) until they are routed, and the
+# threshold swaps after extraction mend what that hides. Placement estimates for them stop
+# setup repair within incremental routes (GRT-0703). The reroute moves each net's slew by a
+# few percent, so slew and capacitance are repaired with a margin of 10%.
 repair_design -slew_margin 10 -cap_margin 10
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
@@ -207,8 +202,8 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-# On the tile, routing only the changed nets stopped on a pin without an access point on a net
-# that it had not touched (DRT-1231), so every signal net is routed again along the new guides.
+# routing only the changed nets can stop on a pin without an access point on a net that the
+# repair did not touch (DRT-1231), so every signal net is routed again along the new guides.
 # Where the repair changed nothing, the routed wires stand.
 set routed_all 0
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt

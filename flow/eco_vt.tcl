@@ -21,10 +21,8 @@ foreach corner {SS FF} {
 set before [slack_lines {SS FF}]
 lassign [slvt_share $block] cells slvt_before
 
-# After replace_cell the timer's incremental update misreads the worst slack of a scene: on
-# run T11 it read setup -1,018.4 ps at SS after the hold swaps, where every path it listed
-# kept +36.6 ps and the same wires read again gave +36.6. The wires are read again after each
-# round of swaps, so that each round and the summary start from exact figures.
+# after replace_cell the timer's incremental update can misread a scene's worst slack badly,
+# so the wires are read again after each round of swaps and each round starts from exact figures
 proc read_wires {} {
   foreach corner {SS FF} {
     read_spef -corner $corner $::build_dir/eco.spef
@@ -121,12 +119,10 @@ if {[scene_worst FF min] < 0} {
   read_wires
 }
 
-# Hold misses at FF that the reroute leaves are mended the same way, by slower flavours on
+# hold misses at FF that the reroute leaves are mended the same way, by slower flavours on
 # their paths (SLVT to LVT, LVT to RVT), launching flops included, wherever setup at SS keeps
-# 30 ps. Run T8 ended 5.4 ps short at FF after its ECO. Sign-off times one corner a session and
-# reads each port's budget from the register that the SDC's mean arrival picks there: run T11
-# read +6.0 ps at FF here and -2.5 ps in sign-off run S13 (bcast_in[67]), about 5 ps of it from
-# the two corners loaded together and 4 ps from another reference register, so hold is mended
+# 30 ps. Sign-off times one corner a session and may budget a port from another register than
+# the one this session's mean arrival picks, which costs up to about 9 ps, so hold is mended
 # to 10 ps.
 set hold_margin 10
 set setup_reserve 30
@@ -163,9 +159,9 @@ proc setup_room {inst} {
   return $room
 }
 
-# Sign-off reads each input's budget from the register that the mean arrival picks at FF
-# alone, which put one bus input 8 ps below this session's figure, so paths from the inputs
-# are mended to 18 ps.
+# sign-off reads each input's budget from the register that the mean arrival picks at FF
+# alone, which can put an input 8 ps below this session's figure, so paths from the inputs
+# are mended to 18 ps
 set input_hold_margin 18
 proc input_hold_worst {} {
   set worst inf

@@ -53,9 +53,8 @@ set global_seconds [expr {[clock seconds] - $start}]
 estimate_parasitics -global_routing
 set global_slack [slack_lines {SS FF}]
 
-# Repair once more on the routed wires, within the global routes. Each repeater then makes
-# the router count the overflow of every gcell again, so on the top's die (225,000 um2) one
-# net's repair ran for over 20 minutes (run M6).
+# repair once more on the global routes' wires, on the tile only. Each repeater makes the
+# router recount the overflow of every gcell, which takes over 20 minutes a net on the top.
 set die [$block getDieArea]
 set die_um2 [expr {[microns $block [$die dx]] * [microns $block [$die dy]]}]
 set repair_here [expr {$die_um2 < 50000}]
@@ -75,15 +74,10 @@ if {$repair_here && $overflow eq "0" && ([sta::worst_slack -max] < 0 || [sta::wo
   set repaired 1
 }
 
-# Above 50,000 um2 the repair times the last route's wires, with placement estimates for the
-# nets that it makes or changes, and the whole die is routed again once the new and resized
-# cells are legal. Run M9 went to detailed routing unrepaired at -577 ps (SS), mostly weak
-# drivers on long wires over the tiles, and its ECO had 3,105 slew misses to mend on the
-# extracted wires. In run M10 one round took the first route from -141.0 to -103.5 ps, and
-# the ECO then found 976 slew misses on the extracted wires and put 885 buffers on them. On
-# this die an ECO round costs a detailed route of the whole die (about two hours), so the
-# repair runs here in up to three rounds, each timed on the routes of the one before, and
-# detailed routing starts from -150 ps.
+# above 50,000 um2 the repair runs in up to three rounds, each timed on the last route's wires
+# with placement estimates for the nets that it makes, and the whole die is routed again once
+# the changed cells are legal. An ECO round there costs a detailed route of the whole die, so
+# most of the repair is done here and detailed routing may start from -150 ps.
 set reroute_seconds 0
 set round_lines {}
 set rounds 0
@@ -92,11 +86,8 @@ while {!$repair_here && $rounds < 3 && $overflow eq "0" && ([sta::worst_slack -m
   incr rounds
   set places_before [cell_places $block]
   est::set_parasitics_src placement
-  # Extracted slews exceed those on global-route wires by 15% (median) to 33% (one pin in ten)
-  # at SS: run M11's routed database, its 677 input pins over 320 ps, routed globally again.
-  # A margin of 10% saw 327 of them at the last route, 30% saw 670, so slew is repaired to 70%
-  # of the limit. On M11's netlist with the 100 um clock wires, the first round then put 3,005
-  # buffers on 2,021 nets (1,244 on 993 at 10%); no detailed route has been made with it yet.
+  # extracted slews run up to a third above those on the global routes' wires at SS, so slew
+  # is repaired to 70% of the limit
   repair_design -slew_margin 30 -cap_margin 10
   if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -repair_tns 100

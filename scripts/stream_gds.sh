@@ -37,8 +37,8 @@ if grep -q '^\[ERROR\]' "$build/report/stream.txt" || [[ ! -s $build/final.gds ]
   exit 1
 fi
 
-# klayout stamps the library and every cell with the time of writing, so the same layout gave
-# a new file at every rebuild and no longer matched the sign-off run that had judged it
+# klayout stamps the library and every cell with the time of writing, so the file is written
+# again without stamps and a rebuild of the same layout gives the same file
 "$PYTHON_EXE" - "$build/final.gds" <<'PYTHON'
 import sys
 import klayout.db as db

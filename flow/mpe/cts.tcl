@@ -31,10 +31,10 @@ if {[llength $sram_pins] != 25} {
   error "cts: found [llength $sram_pins] srams, expected 25"
 }
 
-# The tiles get a trunk of their own, a buffered H from the middle of their clock pins: a
-# root between the two halves, a buffer between each half's two columns, and one between
-# each column's two tiles, whose pins face each other across the spine. The tree builder's
-# own macro tree spread the eight pins over 190 ps.
+# the tree builder's own macro tree spreads the tiles' eight clock pins widely, so they get a
+# buffered H of their own from the middle of their pins. A root stands between the two halves,
+# a buffer between each half's two columns, and one between each column's two tiles, whose
+# pins face each other across the spine.
 set clock_net [[$block findBTerm clk] getNet]
 proc pin_centre {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -89,9 +89,7 @@ foreach half {0 1} {
 
 # The registers hang from roots of their own, one for each bus edge column, one for the input
 # registers in each pin band and one for the rest, each at the middle of its registers, so
-# that each tree covers a compact area and all can be set to one mean arrival below. On the
-# spine's tree, the south pin band's registers came 63 ps before the mean at SS and 34 ps
-# after it at FF behind 150 um of clock wire (run M6).
+# that each tree covers a compact area and all can be set to one mean arrival below.
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -120,16 +118,13 @@ foreach {root group_name} {clk_bus_west bus_west clk_bus_east bus_east clk_edge_
   }
   lappend register_roots $root $net
 }
-# Each bus column is a band 12 um wide along the die's full height, 512 registers in a line.
-# The tree builder's clusters there spread each column's registers over 57 ps at SS on
-# placement wires and 104 ps on the extracted wires of run M12 (port skew 113 ps against
-# 46.9), since each of its third-level buffers fed about ten leaves along 60 um of the column.
-# Each column gets a tree of its own instead: the registers are halved along the column
-# again and again down to 16 a leaf, each leaf buffer stands at the middle of its registers,
-# and each buffer above stands halfway between the two that it drives, so that every
-# register sees the same number of buffers and both branches of every buffer have one
-# length of wire. On run M12's scan database at placement wires, the columns' registers then
-# spread over 8.8 ps (west) and 2.2 ps (east).
+# each bus column is a band 12 um wide along the die's full height, 512 registers in a line.
+# The tree builder's third-level buffers there each feed about ten leaves along 60 um of the
+# column and spread its registers widely, so each column gets a tree of its own. The
+# registers are halved along the column down to 16 a leaf, each leaf buffer stands at the
+# middle of its registers, and each buffer above stands halfway between the two that it
+# drives, so that every register sees the same number of buffers and both branches of every
+# buffer have one length of wire.
 proc bisection_plan {sinks leaf_size} {
   if {[llength $sinks] <= $leaf_size} {
     return [list [centre $sinks] $sinks {}]
@@ -156,9 +151,8 @@ proc bisection_build {block name net plan} {
   lassign $point x0 y0
   set span [dbu $block 45]
   foreach child $children {
-    # A branch longer than 45 um gets evenly spaced repeaters, the same on both branches,
-    # since both are one length. Left to repair_clock_nets, a net of two branches of 107 um
-    # each got a repeater on one of them only, and its registers came 20 ps later.
+    # a branch longer than 45 um gets evenly spaced repeaters, the same on both branches, since
+    # repair_clock_nets may buffer only one of two equal branches
     lassign [lindex $child 0] x1 y1
     set segments [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $span)))}]
     set feed $net
@@ -239,12 +233,10 @@ foreach entry $sram_pins {
 join_regions $block
 detailed_placement
 estimate_parasitics -placement
-# Clock wires are split at 100 um. At 40 um (run M11) the repair put a small buffer on every
-# 35 um of the trunks, and the tiles' pins saw the clock 591 ps after the port at SS; at 100 um,
-# 443 ps, and the registers' spread at TT fell from 156 to 93 ps (placement wires, M11's netlist).
-# A leaf can still reach a far register (92 um across, 113 ps of slew at TT in sign-off run
-# S11; the top register of each bus column, 78 ps at TT, at 100 um): a leaf driver whose clock
-# pins see more than 55 ps at SS is made a BUFx24 and cloned for each 40 um cluster of them.
+# clock wires are split at 100 um, since a shorter split fills the trunks with small buffers
+# that add to their delay and to the registers' spread. A leaf can still reach a far register,
+# so a leaf driver whose clock pins see more than 55 ps at SS is made a BUFx24 and cloned for
+# each 40 um cluster of them.
 repair_clock_nets -max_wire_length 100
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -276,9 +268,8 @@ proc report_value {path pattern} {
   }
   return $value
 }
-# The tile's insertion is the latest register arrival of its routed SS view (385 ps in run
-# T8), since the tree stage's estimate on placement wires (420 ps) was 50 ps above the
-# routed tile's mean.
+# the tile's insertion is the latest register arrival of its routed SS view, since the tree
+# stage's estimate on placement wires runs about 50 ps above the routed tile's mean
 set tile_insertion [report_value $tile_liberty(SS) {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)}]
 proc sinks_below {net} {
   set pins {}
@@ -314,10 +305,9 @@ set groups [dict create]
 foreach {root net} [concat $register_roots [list clk_tile_root [[[$block findInst clk_tile_root] findITerm Y] getNet]]] {
   dict set groups $root [sinks_below $net]
 }
-# The west bus column only takes the bus in and the east column only drives it out, so the
-# west one is set 10 ps early and the east one 10 ps late, which eases the hold of both
-# port paths. At 20 ps (run M12) the two columns alone took 40 ps of the port registers'
-# window of 46.9 ps around their mean.
+# the west bus column only takes the bus in and the east column only drives it out, so the
+# west one is set 10 ps early and the east one 10 ps late, which eases the hold of both port
+# paths. Larger offsets leave the other port registers too little of their 46.9 ps window.
 set group_offsets {clk_bus_west -10 clk_bus_east 10 clk_edge_inputs 0 clk_node_inputs 0 clk_register_root 0 clk_tile_root 0}
 proc group_means {groups tile_insertion offsets} {
   set means [dict create]
@@ -330,12 +320,10 @@ proc group_means {groups tile_insertion offsets} {
   }
   return $means
 }
-# Every group is brought to the latest group's mean at the start, within half a buffer's
-# delay: a group behind it by more than half a buffer gets the run of buffers that is nearest
-# to its gap, sized by the delay that each buffer has added to that group so far. The loop
-# before this moved the earliest group to the latest each step and overshot by up to one
-# buffer: on run M12's scan database with the column trees, 12 steps left the means 22 ps
-# apart.
+# every group is brought to the latest group's mean at the start, within half a buffer's
+# delay. A group behind it by more than half a buffer gets the run of buffers nearest to its
+# gap, sized by the delay that each buffer has added to that group so far, so that no step
+# overshoots the target by a whole buffer.
 set balance_lines {}
 set buffers 0
 set buffer_delay [dict create]
@@ -389,8 +377,8 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 6
 join_regions $block
 
-# Hold repair left two buffers beyond the legalizer's default reach of a free row (DPL-0036
-# on hold42872 and hold43024), so the reach is widened, and buffers over a tile are listed.
+# hold buffers can land beyond the legalizer's default reach of a free row (DPL-0036), so the
+# reach is widened, and buffers over a tile are listed
 set tile_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {

@@ -1,8 +1,6 @@
-# The top's ECO, sourced by flow/eco.tcl once the routed wires are read and its procedures are
-# defined: the tile's repair on the extracted wires, then every signal net routed again along
-# the new guides. Routing only the changed nets stopped on a pin without an access point on a
-# net that the repair had not touched (DRT-1231), as it did on the tile, and its first passes
-# visit the whole die all the same.
+# every signal net is routed again along the new guides, since routing only the changed nets
+# can stop on a pin without an access point on a net that the repair did not touch (DRT-1231),
+# and its first passes visit the whole die all the same
 set reference_lines [tighten_port_references]
 set tightened [slack_lines {SS FF}]
 set clock_resized 0

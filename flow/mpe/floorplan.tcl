@@ -91,10 +91,9 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # its inner side, with the queues toward the feeder at the centre. Each stack has the south
 # tile's memory at the bottom and the north tile's on top, so every queue is next to the
 # tile that reads it.
-# The fakeram's rd_out[0] lies 0.048 um above its lower edge, on M4, whose shapes keep
-# 0.072 um from a wide shape such as the macro's obstruction: abutted, every stack of run M6
-# left one M4 spacing violation at rd_out[0] of its upper macro. The upper macro stands one
-# row higher.
+# the fakeram's rd_out[0] lies on M4 0.048 um above its lower edge, and M4 keeps 0.072 um
+# from a wide shape such as the obstruction of the macro below, so the upper macro of a stack
+# stands one row higher
 set stack_y0 [snap [expr {$spine_y0 + ($spine_height - $message_height) / 2}] $row_height]
 set stack_y1 [expr {$stack_y0 + $queue_height + $row_height}]
 set group_width [expr {4 * $bank_width + 2 * $pin_channel + $pair_gap}]
@@ -231,9 +230,8 @@ if {![llength $bus_west] || ![llength $bus_east]} {
 edge_region $block bus_west $west_column $bus_west
 edge_region $block bus_east $east_column $bus_east
 
-# The edge-stream and node-update input registers stand in the pin band beside their pins.
-# Placed with their logic in the spine, one took 150 um of wire and a hold buffer within its
-# 366 ps and missed setup by 54 ps after the tree (run M5).
+# the edge-stream and node-update input registers stand in the pin band beside their pins,
+# since an input's budget leaves no room for the wire to the spine
 proc input_registers {block pattern} {
   set registers {}
   foreach bterm [$block getBTerms] {

@@ -27,8 +27,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.89
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 4.0
 # 2.0 um is the widest strap that the kit allows on M8 and M9. The last M8 strap ends 0.58 um
-# below the north edge: at 0.08 um, the M7 landings of its vias stood 11 nm from the node-update
-# pins on M7, against the layer's 40 nm end-to-end spacing.
+# below the north edge, so that the M7 landings of its vias keep the layer's 40 nm end-to-end
+# spacing from the node-update pins on M7.
 foreach offset {9.5 15.75 22.0 28.25} {
   add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
   add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset

@@ -17,7 +17,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place
 
 # Flops keep their synthesized cell through placement. A flop's resize re-extracts its clock,
-# scan-enable and scan-input nets, 8,000 pins each, and stalled repair for hours; buffers
+# scan-enable and scan-input nets, 8,000 pins each, and stalls repair for hours. Buffers
 # drive the long wires instead.
 set_dont_use {SDFH*}
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer

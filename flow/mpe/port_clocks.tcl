@@ -99,7 +99,7 @@ foreach root $port_roots {
   }
 }
 
-# widest distance from the mean at SS, where the routed spread was widest, and each group's
+# widest distance from the mean at SS, where the routed spread is widest, and each group's
 # mean distance
 proc port_spread {group_pins} {
   set times [dict create]

@@ -86,13 +86,12 @@ for {set index 0} {$index < $compute_chains} {incr index} {
   dict lappend rows [format %.1f $y] [list $index $x]
 }
 
-# The function mode times each scan input and output of the compute chains at the edge
-# stream's budget, and an SI pin is timed whatever scan_en holds. A chain that joined a pin
-# to a far tile or to a flop by it missed by up to 280 ps. Each compute chain therefore
-# starts and ends on flops that are reserved beside the scan pins, and enters its tile
-# through a second flop beside the tile's scan input, so that the long runs are from flop
-# to flop. The buffers that placement put on the run from the pin to the tile go, and the
-# pin gets a buffer of its own as chain 16 does.
+# function mode times each scan input and output of the compute chains at the edge stream's
+# budget, and an SI pin is timed whatever scan_en holds, so a run from a scan pin to a far
+# tile or flop misses setup. Each compute chain therefore starts and ends on flops reserved
+# beside the scan pins, and enters its tile through a second flop beside the tile's scan
+# input, so that the long runs are from flop to flop. The buffers that placement put on the
+# run from the pin to the tile go, and the pin gets a buffer of its own as chain 16 does.
 set asynchronous_ports {rst_n ring_rst_n}
 
 proc nearest_flops {items count x y asynchronous_ports} {

@@ -39,10 +39,9 @@ foreach corner {SS TT FF} {
 # outline
 set edge_column 12.0
 set tile_channel 10.0
-# The rows above and below the spine's macros carry the routes that cross a macro column
-# on M2 and M4, since over the SRAMs only M6 runs west to east. About 2,100 nets cross each
-# inner macro column, against 1,180 M6 tracks over the SRAMs: 6 um overflowed by up to 300
-# tracks (run M4), 12 um by about 200 (run M5).
+# the rows above and below the spine's macros carry the routes that cross a macro column on
+# M2 and M4, since over the SRAMs only M6 runs west to east. About 2,100 nets cross each inner
+# macro column against 1,180 M6 tracks over the SRAMs, and narrower bands overflow.
 set spine_band 20.0
 set pin_band 4.05
 # south and north pin spans, um from the die's centre
@@ -73,12 +72,9 @@ set test_controls {scan_en}
 # Clocks run on M4 to M7, whose wires the tree's estimate assumed. M2 to M5 end at the tiles'
 # edges, so the crossbar and bus runs over the tiles take M6 and M7.
 set clock_layers M4-M7
-# The crossing routes overflow M4 at the inner macro columns. With 0.2 on M4 and 0.1 on M6 and
-# M7, run M9's global route took 68 minutes and 27 rounds of rip-up, and detoured over the tiles
-# on M7. With 0.05 on M4 and none on M6 and M7, its placement routed without overflow in 10
-# rounds (8 minutes on one thread) and with 15% less wire. M2 and M3 carry the pin access.
-# With them at 0.4 and 0.2, run M10's detailed route took 6,912 s, against 3,178 s for M9 at
-# 0.5 and 0.3 (M9 also had 1,154 repair buffers fewer), so M2 and M3 go back to 0.5 and 0.3.
+# the crossing routes overflow M4 at the inner macro columns, and derating M4, M6 and M7 more
+# sends them round over the tiles on M7 after many rounds of rip-up. M2 and M3 carry the pin
+# access and keep 0.5 and 0.3, as on the tile.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.05 M5 0.1 M6 0 M7 0}
 
 # Sign-off times each corner in a session of its own, where at_mean_arrival names the port

@@ -6,8 +6,8 @@ set sdc_func constraints/mpe_tile.func.sdc
 set abc_delay_target 900
 
 # outline
-# The tree, hold buffers and repair grew the cell area by 10.5% after the scan netlist in
-# run T4, so the core is sized for 12% growth at the target utilization.
+# the tree, hold buffers and repair grow the cell area by about 10% after the scan netlist,
+# so the core is sized for 12% growth at the target utilization
 set utilization 0.58
 set layout_growth 1.12
 set aspect 2.0
