@@ -15,10 +15,9 @@ foreach name $slow_enables {
   incr enables_split [split_crowded_net $block $name 32]
 }
 
-# Slew and capacitance with a margin of 10%, since the reroute moves each net's slew by a few
-# percent; setup only where it fails; hold 8 ps past zero at both corners. The hold buffers are
-# barred until the hold repair, or repair_design takes them for wire repeaters (an HB1xp67
-# drove 36 fF at 860 ps of slew in run M16).
+# slew and capacitance with a margin of 10%, since the reroute moves each net's slew by a few
+# percent. The hold buffers are barred until the hold repair, or repair_design takes the weak
+# ones for repeaters on long wires.
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set_dont_use $hold_cells
 repair_design -slew_margin 10 -cap_margin 10
