@@ -135,8 +135,8 @@ every signal connects at the outline. The engine routes its signals on M1 to M7,
 Power
 -----
 
-The supply pins are the M9 straps of the top's grid, VDD and VSS, each strap 2.0 um wide and running from y = 1.071 to
-305.83 um. Each rail has four straps in every 50 um, 6.25 um apart, and the VSS straps are the VDD straps moved by
+The supply pins are the M9 straps of the top's grid, VDD and VSS, each strap 2.0 um wide and running from y = 1.071 um
+to 305.33 um (VDD) or 304.84 um (VSS). Each rail has four straps in every 50 um, 6.25 um apart, and the VSS straps are the VDD straps moved by
 25 um. The abstract has 56 VDD and 60 VSS straps. Under them, four 2.0 um M8 straps of each rail in every 50 um run
 west to east in the same pattern (24 of each rail). They are not pins of the abstract, which covers M8 with its
 obstruction.
@@ -154,12 +154,12 @@ each 50 um crosses the first M8 strap of that rail:
      - y (um), every 50 um
    * - VDD
      - 84
-     - 36.08 to 686.08
-     - 36.08 to 286.08
+     - 35.58 to 685.58
+     - 35.58 to 285.58
    * - VSS
      - 90
-     - 11.08 to 711.08
-     - 11.08 to 261.08
+     - 10.58 to 710.58
+     - 10.58 to 260.58
 
 .. list-table:: Straps of the top's grid
    :header-rows: 1
@@ -176,7 +176,7 @@ each 50 um crosses the first M8 strap of that rail:
      - a pair every 5.4 um, and every 4.32 um over each SRAM
    * - M6
      - 0.288
-     - a pair every 10.8 um, over the whole block and the tiles' M5 supply pins
+     - a pair every 10.8 um, over the whole block and the tiles' M5 supply pins, 2.3 um from each tile row's middle
    * - M7
      - 0.544
      - a pair every 5.4 um

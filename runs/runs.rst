@@ -621,9 +621,42 @@ cells, taps, tree and repair buffers included, fill left out.
      - 8 markers
      - 58,306
      - 8,917
+   * - S25
+     - mpe_tile
+     - 787efa8
+     - sign-off of T14 in M16's build (global route run again, identical, later stages restamped): SIGNOFF PASS, 28 passed
+     - +53.9
+     - 0
+     - +0.7 FF
+     - 0
+     - 0
+     - 52,955
+     - 8,085
+   * - S26
+     - mpe_tile
+     - 787efa8
+     - S25 again, after its folder was emptied: SIGNOFF PASS, 28 passed
+     - +53.9
+     - 0
+     - +0.7 FF
+     - 0
+     - 0
+     - 52,955
+     - 8,085
+   * - M16
+     - mpe
+     - a8c7a75, tile views of T14
+     - flow of 4ddf6e4 (ECO with a whole reroute), worktree of the project folder; flow's own timing after the swaps
+     - -44.2
+     - -82.1
+     - +3.2 FF
+     - 0
+     - 0
+     - 58,705
+     - 9,003
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24). T4's slack is from global route
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27). T4's slack is from global route
 with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
 off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.

@@ -10,68 +10,67 @@ and all 25 SRAM macros.
 
 ![mpe_tile routed, run T14: cells coloured by lane, clock nets drawn](runs/mpe_tile_route_t14.png)
 
-![mpe routed, run M15 (commit 787efa8's RTL, flow of 3793dc8): the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m15.png)
+![mpe routed, run M16 (commit 4ddf6e4): the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m16.png)
 
-The tile is signed off: sign-off run S23 on run T14 ends in SIGNOFF PASS (28 checks, the lock and the
-`die_area_um2` goal included). The top is not. Its best run is M14 (commit 5806fe0 on the frozen RTL): in sign-off
-run S21 it meets setup (+2.0 ps), hold (+1.5 ps) and port skew (38.5 ps), and fails clock slew on 8 pins, 103 data
-slew pins and 8 M7 end-spacing markers. Run M15, built on T14 with the RTL changes of commit 787efa8 and the flow of
-3793dc8, ends sign-off run S24 with setup -20.9 ps and hold -20.5 ps open, the same DRC markers and 88 slew pins,
-and takes flat timing at the tile boundary from -62.8 to -20.9 ps (setup). Every run of this session was made in the
-project folder, not in a clean clone (runs/mpe_m15.rst); runs/signoff.csv still holds S16's figures.
+The tile is signed off: sign-off runs S23, S25 and S26 on run T14 end in SIGNOFF PASS (28 checks, the lock and the
+`die_area_um2` goal included). The top is not. Run M16 (commit 4ddf6e4: the RTL of a8c7a75 with the control broadcast
+staged at each tile, and a top ECO that repairs and routes the whole die again) closes flat timing at the tile
+boundary at SS (+66.8 ps into the tiles, +2.9 ps out of them, hold +15.6 ps) and passes flat timing at FF. Its own
+setup misses by -44.2 ps at SS in the flow (-60.1 ps flat), on an input that reaches the feeder's ready register
+through logic, and its sign-off run S27 was not finished when these figures were written (runs/mpe_m16.rst). Every
+run of this session was made in a worktree of the project folder, not in a clean clone; runs/signoff.csv still
+holds S16's figures.
 
 ## Targets and results
 
-Figures are from the runs named in runs/runs.rst: the tile's from run T14 and its sign-off run S23, the top's from
-run M15 and its sign-off run S24 (RTL of commit 787efa8, flow of 3793dc8, runs/mpe_m15.rst), unless a row names run
-M14 and its sign-off run S21 (commit 5806fe0 on the frozen RTL, runs/mpe_m13.rst and runs/mpe_m15.rst).
+Figures are from the runs named in runs/runs.rst: the tile's from run T14 and its sign-off runs S23 to S26, the top's
+from run M16 (commit 4ddf6e4, runs/mpe_m16.rst) and the flat timing of M16 with T14, unless a row names run M15 and
+its sign-off run S24 (commit 787efa8's RTL, runs/mpe_m15.rst). M16's sign-off run S27 had passed the checks named
+below and was still running the rest when these figures were written.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +53.9 ps at SS, hold +0.7 ps | sign-off run S23 |
-| compute clock, top | 938 ps | M15: setup -20.9 ps at SS (10 endpoints), hold -20.5 ps at FF (8 endpoints) (miss); M14: setup +2.0 ps, hold +1.5 ps | sign-off runs S24, S21 |
-| routing, top | no overflow, no DRC | no router violation; LVS and routing pass; 2 overflowing gcells on M6 at global route, read as none by the flow of 3793dc8; DRC: 8 markers of M7.S.2 at the north pin band (miss) | run M15, sign-off run S24 |
-| throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` (S24) |
+| compute clock, top | 938 ps | M16 in the flow: setup -44.2 ps at SS (`edge_data[63]` into `u_feeder.edge_ready_reg`), hold +3.2 ps at FF (miss); S24 on M15: setup -20.9 ps, hold -20.5 ps | run M16, sign-off run S24 |
+| routing, top | no overflow, no DRC | no overflow in any global route and no router violation after the ECO's reroute; LVS passes in S27; DRC not yet read for M16 (S24: 8 markers of M7.S.2) | run M16, sign-off runs S27, S24 |
+| throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` (S27) |
 | throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.7 (one edge a group) | bench; DR-2, DR-19 open |
-| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S23, S24 |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 99.8% / 99.4% | sign-off runs S23, S24 |
-| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 9,252 top flops on chains | scan-sim stages and `check_floorplan.py` on T14 and M15 |
-| reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` (RTL of 787efa8) |
+| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S26, S27 |
+| coverage | 90% of lines and branches | tile 100% / 100%; top passes in S27 (S24: 99.8% / 99.4%) | sign-off runs S26, S27, S24 |
+| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 9,340 top flops on chains | scan-sim stages and `check_floorplan.py` on T14 and M16 |
+| reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` (RTL of a8c7a75) |
 | tile utilization | 58% | 58.0% routed | `make check-targets` (T14) |
-| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (M15) |
-| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (M15) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37%; top VSS 2.52% (miss, 1.92% in S19) | sign-off runs S23, S24 |
-| SLVT share | at most 25% of cells per level | tile 18.3%, top 4.9% | `make check-targets` (T14, M15) |
-| port skew, top | 5% of the period around the mean | 36.8 ps (M14: 38.5 ps); mean port-register latency 739 ps at SS | sign-off runs S24, S21 |
-| clock slew, top | 60 ps at TT | 113.5 ps on 6 pins (miss; 217 ps in S21) | sign-off run S24 |
-| power | no target | tile 26.4 mW, top 410.9 mW with the tiles, on the workload | sign-off runs S23, S24 |
-| flat timing | both levels, every corner and mode | func SS: setup -20.9 ps top to tile and -9.3 ps tile to top, boundary hold +45.1 ps; hold -30.5 ps at SS and -20.5 ps at FF away from the boundary (miss) | `scripts/flat_timing.tcl` on S24's and S23's files |
-| cells | tile about 27,000, top about 18,000 | tile 52,955, top 58,306 placed (34,400 synthesized) | runs T14, M15 |
+| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (M16) |
+| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (M16) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37%; top not yet read for M16 (M15: VSS 2.52%, a miss) | sign-off runs S23, S24 |
+| SLVT share | at most 25% of cells per level | tile 18.3%, top 4.1% | `make check-targets` (T14, M16) |
+| port skew, top | 5% of the period around the mean | M16 in the flow: widest port register 33.3 ps from the mean at SS; S24 on M15: 36.8 ps | run M16, sign-off run S24 |
+| clock slew, top | 60 ps at TT | not yet read for M16 (M15: 113.5 ps on 6 pins, a miss) | sign-off run S24 |
+| power | no target | tile 26.4 mW; top 410.9 mW with the tiles, on the workload (M15) | sign-off runs S23, S24 |
+| flat timing | both levels, every corner and mode | M16 with T14: tile boundary met at SS (setup +66.8 ps in, +2.9 ps out; hold +90.3 ps); func SS setup -60.1 ps on the same input as the top's miss, hold +15.6 ps; func FF, shift SS and shift FF pass | `scripts/flat_timing.tcl` on S27's and S26's files |
+| cells | tile about 27,000, top about 18,000 | tile 52,955, top 58,705 placed (34,670 synthesized) | runs T14, M16 |
 
 ## Closed and open
 
 Closed: the specification (doc/specification.rst, doc/interface.rst) and its review table (doc/design_review.rst); the
-integration notes (doc/integration.rst) and `make handoff`, which copies and reads back both levels' views; the
-bit-exact reference model and the bench's cases; the full-size RTL of both levels; the self-checking testbench, its
-mutants and its coverage, which CI runs; the four-state reset simulation; constraints by mode for both levels; scan
-stitching and the shift simulation of both levels; `make signoff` through both levels' GDS, views and sign-off runs;
-the tile's sign-off (S23, SIGNOFF PASS). In S24 the top passes routing, LVS, crossings, macros, the power grid,
-equivalence, gate-level simulation, port skew and its VDD drop; in S21, M14 also passed setup and hold.
+integration notes (doc/integration.rst) and `make handoff`, which copies and reads back both levels' views (it passed
+on M16's files); the bit-exact reference model and the bench's cases; the full-size RTL of both levels; the
+self-checking testbench, its mutants and its coverage, which CI runs; the four-state reset simulation; constraints by
+mode for both levels; scan stitching and the shift simulation of both levels; `make signoff` through both levels' GDS,
+views and sign-off runs; the tile's sign-off (S23, S25, S26: SIGNOFF PASS); flat timing at the tile boundary at SS
+(M16 with T14). In S27 the top passes lock, design, bench, coverage, size, equivalence, structure, RTL, gate-level
+simulation, mutants, placement, the power grid and LVS.
 
-Open, each in signoff/pending with its figure (runs/mpe_m15.rst has the causes):
+Open, each in signoff/pending with its figure (runs/mpe_m16.rst and runs/mpe_m15.rst have the causes):
 
-- The top's setup (-20.9 ps at SS, an input of the node-update port) and hold (-20.5 ps at FF, short scan-input paths
-  in the gather and the feeder) in S24. The top's ECO stage still measures and changes no cell. A trial ECO with a
-  reroute of the changed nets (311 slew and 29 hold buffers on M14) did not finish its detailed route.
-- Clock slew at TT, 113.5 ps on 6 pins: a leaf's far register lies under the 40 um span at which the tree stage
-  splits a leaf.
-- 88 pins over the data slew limit at SS.
-- DRC: eight markers of M7.S.2 under node-port pins, from the M7 landing of the via to the M8 strap along the core's
-  north edge; trimming the M7 strap ends (commit 3793dc8) did not remove them.
-- Static drop on VSS, 2.52% against 2.5% in S24 (1.92% in S19).
-- Flat timing of M15 with T14: setup -20.9 ps into the tiles (the control broadcast from the spine centre) and -9.3 ps
-  out of them; hold -30.5 ps at SS and -20.5 ps at FF away from the boundary.
-- No release run of this session's commits: the runs were made in the project folder, and runs/signoff.csv still
+- The top's setup: -44.2 ps at SS in M16's flow, -60.1 ps flat, on `edge_data[63]`, which reaches
+  `u_feeder.edge_ready_reg` through five gates and a hold buffer. The feeder's ready must be computed from a registered
+  beat. The gather's `read_data` to `response_data` (-37.6 ps flat) is next.
+- The top's hold: the ECO's hold repair inserts one buffer and stops (RSZ-0064) on the feeder's and the gather's scan
+  inputs; the threshold swaps leave -9.5 ps at FF in the flow's extracted timing.
+- Sign-off run S27 of M16 had not finished its slack, clock, electrical, drop and DRC checks when this was written, so
+  the grid changes (drop, M7.S.2) and the 25 um leaf split are not yet judged by sign-off.
+- No release run: every run of this session was made in a worktree of the project folder, and runs/signoff.csv still
   holds S16's figures.
 - The engine's rate on batches of very small or of 128-edge groups (DR-2, DR-19).
 
