@@ -165,34 +165,59 @@ Sign-off run S27 of M16
 -----------------------
 
 ``signoff run signoff/mpe.toml -j 14`` on M16's files, started at 02:43 UTC once the rebuilt GDS stage had finished
-(the views and ``make handoff`` ran beside it; the hand-off ended ``handoff PASS: 30 files``). By 03:25 it had printed:
+(the views and ``make handoff`` ran beside it; the hand-off ended ``handoff PASS: 30 files``). By 03:30 it had
+passed lock, design, bench, coverage, size, equiv, structure, rtl, gatesim, mutants, placement, grid, lvs,
+parasitics, corners and crossings, and printed:
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  bench        15 of 15 items passed, 43 s
-   PASS  coverage     3 of 3 items passed, 74 s
-   PASS  size         2 of 2 items passed, 79 s
-   PASS  equiv        6 of 6 items passed, 102 s
-   PASS  structure    6 of 6 items passed, 106 s
-   PASS  rtl          6 of 6 items passed, 310 s
-   PASS  gatesim      22 of 22 items passed, 318 s
-   PASS  mutants      2 of 2 items passed, 759 s
-   PASS  placement    4 of 4 items passed, 883 s
-   PASS  grid         7 of 7 items passed, 1018 s
-   PASS  lvs          7 of 7 items passed, 1829 s
+   OPEN  electrical   7 of 13 items passed, 2572 s
+           fail slew/func/SS: 71 pins over; worst u_gather._11620_/A1 0.486 ns (at most 0.32)
+           fail slew/func/TT: 42 pins over; worst u_gather._10484_/B2 0.4438 ns (at most 0.32)
+           fail slew/func/FF: 36 pins over; worst u_gather._10484_/B2 0.4544 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed, 2577 s
+           fail setup/func/SS: -0.060144 ns (at least 0), edge_data[63] to u_feeder.edge_ready_reg/D;
+                10 of 26123 endpoints miss, by 0.1315 ns in all
+   FAIL  drc          3 of 4 items passed, 2691 s
+           fail pending/*: nothing fails under the pending row mpe:drc: remove the row
 
-Its slack, clocks, electrical, drop, DRC, power and record checks had not finished when the session's work was
-committed, and the run was stopped with the session. The grid changes (drop and M7.S.2) and the 25 um leaf split
-are therefore not yet judged by sign-off.
+Hold passes at SS, TT and FF, for the first time since M14. DRC fails only on its stale pending row: the deck found
+no marker of a judged rule in its 459 windows, so moving the M8 strap removed the M7.S.2 markers. The pending row is
+removed. The setup miss is the input path of the flow's final report, which reads -44.2 ps since flow/final.tcl times the
+ports from the one reference for both corners (30 ps before the SS mean). The threshold-swap stage, with the port
+delays given again, read -57.3 ps, within 3 ps of sign-off. Slew at SS falls from 88 to 71 pins.
+
+.. list-table:: S24 on M15 against S27 on M16
+   :header-rows: 1
+
+   * - check
+     - S24
+     - S27
+   * - setup at SS
+     - -20.9 ps
+     - -60.1 ps
+   * - hold
+     - -20.5 ps at FF
+     - met at every corner
+   * - slew pins at SS
+     - 88
+     - 71
+   * - DRC
+     - 8 markers of M7.S.2
+     - none judged
+   * - flat setup, top to tile and tile to top
+     - -20.9 and -9.3 ps
+     - +66.8 and +2.9 ps
+
+Its clocks, ir, power and record checks had not finished when the session's work was committed, and the run was
+stopped with the session, so the 25 um leaf split and the moved M6 pairs are not yet judged by sign-off.
 
 Not run or not checked
 ----------------------
 
 - No clean-clone release run; M16 was built in a worktree of the project folder on the tile stages of T14, whose
   stamps from the detailed route on were written without running (above).
-- S27 was not finished (above), and runs/signoff.csv is not renewed.
+- S27's clocks, ir, power and record checks did not finish (above), and runs/signoff.csv is not renewed.
 - ``make reset-x`` ran on the RTL of a8c7a75 (five cases pass). ``make check-targets`` (PASS: SLVT 18.3% and 4.1%,
   6 bus stages, channels 9.97 to 10.01 um) and ``scripts/check_floorplan.py`` (PASS, 17 chains through all 9,340 top
   flops) ran on M16 and T14 directly, not from ``make signoff``.

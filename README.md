@@ -14,25 +14,24 @@ and all 25 SRAM macros.
 
 The tile is signed off: sign-off runs S23, S25 and S26 on run T14 end in SIGNOFF PASS (28 checks, the lock and the
 `die_area_um2` goal included). The top is not. Run M16 (commit 4ddf6e4: the RTL of a8c7a75 with the control broadcast
-staged at each tile, and a top ECO that repairs and routes the whole die again) closes flat timing at the tile
-boundary at SS (+66.8 ps into the tiles, +2.9 ps out of them, hold +15.6 ps) and passes flat timing at FF. Its own
-setup misses by -44.2 ps at SS in the flow (-60.1 ps flat), on an input that reaches the feeder's ready register
-through logic, and its sign-off run S27 was not finished when these figures were written (runs/mpe_m16.rst). Every
-run of this session was made in a worktree of the project folder, not in a clean clone; runs/signoff.csv still
-holds S16's figures.
+staged at each tile, and a top ECO that repairs and routes the whole die again) meets hold at every corner and passes
+DRC in its sign-off run S27, and closes flat timing at the tile boundary. Its setup misses by -60.1 ps at SS on an
+input that reaches the feeder's ready register through logic, and 71 pins exceed the slew limit at SS. S27's clock
+and drop checks had not finished when these figures were written (runs/mpe_m16.rst). Every run of this session was
+made in a worktree of the project folder, not in a clean clone; runs/signoff.csv still holds S16's figures.
 
 ## Targets and results
 
 Figures are from the runs named in runs/runs.rst: the tile's from run T14 and its sign-off runs S23 to S26, the top's
 from run M16 (commit 4ddf6e4, runs/mpe_m16.rst) and the flat timing of M16 with T14, unless a row names run M15 and
-its sign-off run S24 (commit 787efa8's RTL, runs/mpe_m15.rst). M16's sign-off run S27 had passed the checks named
-below and was still running the rest when these figures were written.
+its sign-off run S24 (commit 787efa8's RTL, runs/mpe_m15.rst). M16's sign-off run S27 had finished every check but
+clocks, ir, power and record when these figures were written.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +53.9 ps at SS, hold +0.7 ps | sign-off run S23 |
-| compute clock, top | 938 ps | M16 in the flow: setup -44.2 ps at SS (`edge_data[63]` into `u_feeder.edge_ready_reg`), hold +3.2 ps at FF (miss); S24 on M15: setup -20.9 ps, hold -20.5 ps | run M16, sign-off run S24 |
-| routing, top | no overflow, no DRC | no overflow in any global route and no router violation after the ECO's reroute; LVS passes in S27; DRC not yet read for M16 (S24: 8 markers of M7.S.2) | run M16, sign-off runs S27, S24 |
+| compute clock, top | 938 ps | setup -60.1 ps at SS (10 endpoints, `edge_data[63]` into `u_feeder.edge_ready_reg`) (miss); hold met at SS, TT and FF | sign-off run S27 |
+| routing, top | no overflow, no DRC | no overflow in any global route, no router violation; routing, LVS and DRC pass (459 of 2,294 windows, as the sign-off command samples them) | run M16, sign-off run S27 |
 | throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` (S27) |
 | throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.7 (one edge a group) | bench; DR-2, DR-19 open |
 | bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S26, S27 |
@@ -59,17 +58,17 @@ self-checking testbench, its mutants and its coverage, which CI runs; the four-s
 mode for both levels; scan stitching and the shift simulation of both levels; `make signoff` through both levels' GDS,
 views and sign-off runs; the tile's sign-off (S23, S25, S26: SIGNOFF PASS); flat timing at the tile boundary at SS
 (M16 with T14). In S27 the top passes lock, design, bench, coverage, size, equivalence, structure, RTL, gate-level
-simulation, mutants, placement, the power grid and LVS.
+simulation, mutants, placement, the power grid, LVS, parasitics, corners, crossings and DRC (the
+M7.S.2 markers are gone), and meets hold at every corner.
 
 Open, each in signoff/pending with its figure (runs/mpe_m16.rst and runs/mpe_m15.rst have the causes):
 
-- The top's setup: -44.2 ps at SS in M16's flow, -60.1 ps flat, on `edge_data[63]`, which reaches
-  `u_feeder.edge_ready_reg` through five gates and a hold buffer. The feeder's ready must be computed from a registered
-  beat. The gather's `read_data` to `response_data` (-37.6 ps flat) is next.
-- The top's hold: the ECO's hold repair inserts one buffer and stops (RSZ-0064) on the feeder's and the gather's scan
-  inputs; the threshold swaps leave -9.5 ps at FF in the flow's extracted timing.
-- Sign-off run S27 of M16 had not finished its slack, clock, electrical, drop and DRC checks when this was written, so
-  the grid changes (drop, M7.S.2) and the 25 um leaf split are not yet judged by sign-off.
+- The top's setup: -60.1 ps at SS in S27 on `edge_data[63]`, which reaches `u_feeder.edge_ready_reg` through five
+  gates and a hold buffer. The feeder's ready must be computed from a registered beat. The gather's `read_data` to
+  `response_data` (-37.6 ps flat) is next.
+- 71 pins over the data slew limit at SS (42 at TT, 36 at FF), most in the gather, after the ECO's repair.
+- S27's clock and drop checks had not finished when this was written, so the 25 um leaf split and the moved M6 pairs
+  are not yet judged by sign-off.
 - No release run: every run of this session was made in a worktree of the project folder, and runs/signoff.csv still
   holds S16's figures.
 - The engine's rate on batches of very small or of 128-edge groups (DR-2, DR-19).
