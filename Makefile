@@ -82,11 +82,13 @@ clean-%:
 .PHONY: signoff handoff signoff-mpe_tile signoff-mpe
 SIGNOFF_JOBS_mpe_tile := 6
 SIGNOFF_JOBS_mpe := 14
+# flags for both levels' runs, such as --record to renew runs/signoff.csv from a release run
+SIGNOFF_FLAGS :=
 
 # $(call signoff_level,LEVEL)
 define signoff_level
 	@rm -f build/$(1)/signoff.rc
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)); echo $$? >build/$(1)/signoff.rc
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_FLAGS); echo $$? >build/$(1)/signoff.rc
 endef
 
 signoff-mpe_tile: gds-mpe_tile views-final-mpe_tile scan-sim-mpe_tile image-final-mpe_tile
