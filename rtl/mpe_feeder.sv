@@ -36,6 +36,9 @@ module mpe_feeder (
   logic        count_reached;
   logic        count_reached_next;
   logic        aborted_next;
+  logic        final_beat;
+  logic        reached_if_beat;
+  logic        aborted_if_beat;
 
   // input register, then the skid buffer: final edge flag and data
   logic        in_valid;
@@ -102,11 +105,20 @@ module mpe_feeder (
   logic [1:0][8:0] quad_value;
 
   // intake
+  // While the intake hunts for a first beat, beat_phase is 0 and the skid buffer is empty: a beat in
+  // phase 1 is always taken, so the count and the abort follow the port's handshake alone.
   assign transfer = edge_valid & edge_ready;
   assign take = transfer & (~hunting | edge_data[63]);
   assign final_now = count_edge ? remaining == 20'd2 : final_edge;
-  assign count_reached_next = count_reached | (take & beat_phase & final_now);
+  assign final_beat = beat_phase & final_now;
+  assign count_reached_next = count_reached | (transfer & final_beat);
   assign aborted_next = aborted | (abort & ~count_reached_next);
+
+  // edge_ready's next value comes from registers alone: while it is high, it is computed as if a beat
+  // arrives at this edge, so that no path runs from the port's pins into it. A cycle without a beat can
+  // then cost one cycle of edge_ready low, at the layer's last edge or with the skid buffer nearly full.
+  assign reached_if_beat = count_reached | (edge_ready & final_beat);
+  assign aborted_if_beat = aborted | (abort & ~reached_if_beat);
 
   // the edge counters follow a cycle after the beat, away from the input pins; edge_ready takes the port
   // state one edge ahead, so it falls with the synchronized reset
@@ -132,11 +144,11 @@ module mpe_feeder (
       aborted <= 1'b0;
       edges_accepted <= 20'd0;
     end else begin
-      edge_ready <= port_open_next & run & ~count_reached_next & ~aborted_next
-                    & (skid_count_next + {2'd0, take} < 3'(SKID_DEPTH));
+      edge_ready <= port_open_next & run & ~reached_if_beat & ~aborted_if_beat
+                    & (skid_count_next + {2'd0, edge_ready} < 3'(SKID_DEPTH));
       count_reached <= count_reached_next;
       aborted <= aborted_next;
-      count_edge <= take & beat_phase;
+      count_edge <= transfer & beat_phase;
       if (take) begin
         hunting <= 1'b0;
         beat_phase <= ~beat_phase;
