@@ -1,6 +1,67 @@
 # every signal net is routed again along the new guides, since routing only the changed nets
 # can stop on a pin without an access point on a net that the repair did not touch (DRT-1231),
 # and its first passes visit the whole die all the same
+
+# repair_design weighs a net by its own estimate of the wire (the platform's 0.17 fF/um), and
+# some of the top's routed nets carry three times that: in run M16, net42503 held 52 fF over
+# 92 um, reached 481 ps at its far pins, and repair_design left it as it was. A signal net that
+# still breaks the slew limit on its extracted wires gets a repeater half way from its driver to
+# the centre of its farther pins, and the repeater drives those pins. Returns the repeaters
+# added, the nets left as they were (a port's or a clock pin's), and the names not found.
+proc repeat_slow_nets {block report} {
+  tee -quiet -file $report {report_check_types -max_slew -violators -digits 1}
+  set nets [dict create]
+  set unmatched 0
+  foreach line [split [file_text $report] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line - name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      incr unmatched
+      continue
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set repeaters 0
+  set left 0
+  dict for {name -} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      incr left
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] - driver_x driver_y
+    set sinks {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set clocked [expr {$clocked || [$iterm isClocked]}]
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      }
+    }
+    if {$clocked || $sinks eq {}} {
+      incr left
+      continue
+    }
+    set reach [lindex [lsort -integer -index 3 $sinks] end 3]
+    set far {}
+    foreach sink $sinks {
+      if {[lindex $sink 3] * 2 >= $reach} {
+        lappend far $sink
+      }
+    }
+    lassign [centre $far] far_x far_y
+    set location [list [microns $block [expr {($driver_x + $far_x) / 2}]] [microns $block [expr {($driver_y + $far_y) / 2}]]]
+    set pins [lmap sink $far {get_pins [string map {[ \\[ ] \\]} "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]"]}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [string map {[ \\[ ] \\]} $name] -load_pins $pins -location $location \
+      -buffer_name slew_repeat$repeaters -net_name slew_repeat${repeaters}_net
+    incr repeaters
+  }
+  return [list $repeaters $left $unmatched]
+}
+
 set reference_lines [tighten_port_references]
 set tightened [slack_lines {SS FF}]
 set clock_resized 0
@@ -21,6 +82,7 @@ foreach name $slow_enables {
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set_dont_use $hold_cells
 repair_design -slew_margin 10 -cap_margin 10
+lassign [repeat_slow_nets $block $report_dir/eco_slew.rpt] slew_repeaters slew_nets_left slew_pins_unmatched
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
 }
@@ -73,7 +135,8 @@ write_db $build_dir/eco.odb
 write_summary $report_dir/eco.txt [concat [list "before the ECO, extracted"] $before $reference_lines \
   [list "with the port delays given again"] $tightened [list \
   "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" \
-  "enable_buffers_added $enables_split" "hold_buffers_patched $hold_patched" \
+  "enable_buffers_added $enables_split" "slew_repeaters $slew_repeaters" \
+  "slew_nets_left $slew_nets_left" "slew_pins_unmatched $slew_pins_unmatched" "hold_buffers_patched $hold_patched" \
   "moved_cells $moved" "changed_nets $changed_nets" "all_nets_routed $routed_all" \
   "detailed route $route_seconds s" "drc_violations $violations" \
   "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"]]
