@@ -209,15 +209,27 @@ delays given again, read -57.3 ps, within 3 ps of sign-off. Slew at SS falls fro
      - -20.9 and -9.3 ps
      - +66.8 and +2.9 ps
 
-Its clocks, ir, power and record checks had not finished when the session's work was committed, and the run was
-stopped with the session, so the 25 um leaf split and the moved M6 pairs are not yet judged by sign-off.
+Its clocks, ir, power and record checks had not finished when the session's work was committed. The run's log,
+read in the next session, shows that it went on until the session ended and printed five more checks before it was
+stopped, ir, power and record still running:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed, 3650 s
+           fail pending/*: nothing fails under the pending row mpe:clocks: remove the row
+   PASS  exceptions   3 of 3 items passed, 3650 s
+   PASS  constrained  19 of 19 items passed, 3650 s
+   PASS  sdc          21 of 21 items passed, 3651 s
+
+So the 25 um leaf split met the clock slew limit (6 pins at 113.5 ps in S24), and the row mpe:clocks is removed. The
+moved M6 pairs are not yet judged by sign-off.
 
 Not run or not checked
 ----------------------
 
 - No clean-clone release run; M16 was built in a worktree of the project folder on the tile stages of T14, whose
   stamps from the detailed route on were written without running (above).
-- S27's clocks, ir, power and record checks did not finish (above), and runs/signoff.csv is not renewed.
+- S27's ir, power and record checks did not finish (above), and runs/signoff.csv is not renewed.
 - ``make reset-x`` ran on the RTL of a8c7a75 (five cases pass). ``make check-targets`` (PASS: SLVT 18.3% and 4.1%,
   6 bus stages, channels 9.97 to 10.01 um) and ``scripts/check_floorplan.py`` (PASS, 17 chains through all 9,340 top
   flops) ran on M16 and T14 directly, not from ``make signoff``.

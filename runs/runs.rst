@@ -654,6 +654,17 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0
      - 58,705
      - 9,003
+   * - S27
+     - mpe
+     - a8c7a75, tile views of T14
+     - sign-off of M16, stopped by the session's end after 3,651 s: drc and clocks failed only on their stale pending rows (nothing failed under them); open slack and electrical (71 slew pins); ir, power and record not reached; 19 other checks passed
+     - -60.1
+     - -131.5
+     - met
+     - 0
+     - 0 judged
+     - 58,705
+     - 9,003
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
 S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27). T4's slack is from global route
