@@ -78,7 +78,11 @@ foreach name $slow_enables {
 
 # slew and capacitance with a margin of 10%, since the reroute moves each net's slew by a few
 # percent. The hold buffers are barred until the hold repair, or repair_design takes the weak
-# ones for repeaters on long wires.
+# ones for repeaters on long wires. The nets that repair makes are timed without wires until
+# they are routed (EST-0027), so it sizes their drivers for the pins alone: the two weakest
+# buffers stay barred for the rest of the ECO. In M16 a BUFx2 repeater that it added drove
+# 39.6 fF after the reroute (198 ps) on the -37.6 ps path from u_gather.read_data[480].
+set_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set_dont_use $hold_cells
 repair_design -slew_margin 10 -cap_margin 10
