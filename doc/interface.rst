@@ -195,6 +195,11 @@ and discards them until it accepts a beat whose first bit is 1. That beat is bea
 then on beats alternate between beat 0 and beat 1, bit 63 is not read, and every edge counts toward the programmed
 edge count. Discarded beats do not count. With an edge count of 0 no beat is accepted.
 
+``edge_ready`` comes from registers alone, and while it is high the engine computes its next value as if a beat
+arrives. In a cycle with ``edge_ready`` high and no beat offered, it can therefore fall for one cycle when that beat
+would have been the last of the edge count, or would have filled the intake's four-entry buffer; it rises again in
+the cycle after. A source that holds ``edge_valid`` high never sees such a gap.
+
 An accepted edge is dropped, and adds nothing to any message, when one of these holds:
 
 .. list-table::
