@@ -230,8 +230,11 @@ foreach entry $sram_pins {
   $iterm connect [clock_buffer $block clk_sram$index BUFx12_ASAP7_75t_L [list $x $y] $best]
   incr index
 }
+# the tree builder sets its buffers at the tree's branch points, which can lie where the
+# legalizer's default reach finds no free site (DPL-0036 on the H-tree buffer
+# clkbuf_3_3__f_clk_edge_inputs_net once the feeder's logic changed)
 join_regions $block
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 # clock wires are split at 100 um, since a shorter split fills the trunks with small buffers
 # that add to their delay and to the registers' spread. A leaf can still reach a far register,
