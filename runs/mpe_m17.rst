@@ -1,0 +1,150 @@
+Release attempt R13: tile run T15 and its sign-off S28, top run M17; ECO trials E1 and E2
+========================================================================================
+
+R13 is the first run of ``make`` in a clean clone of the project (/work/release, build linked to an empty cache
+folder). It did not end as one ``make signoff`` of one commit; the steps are listed below as they ran. E1 and E2 are
+trials of ECO changes on the routed databases of M16 and T15, made in worktrees with their own build folders.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause (run)
+     - change (commit)
+   * - top setup, input paths
+     - ``edge_data[63]`` reached ``u_feeder.edge_ready_reg`` through five gates and a hold buffer: -60.1 ps at SS,
+       and ``beat_phase`` -16.3 ps, ``in_valid`` -5.6 ps (S27 and the flat timing of M16 with T14)
+     - ``edge_ready`` comes from registers alone, computed while it is high as if a beat arrives; the count and
+       the abort follow the handshake, since ``beat_phase`` is 0 and the skid buffer empty while the intake hunts
+       (d48bedf). Bench, coverage and mutants pass (signoff ``--only bench,coverage,mutants``), 410.8 edges per
+       1000 cycles; ``make reset-x`` passes. doc/interface.rst states the one-cycle gap that this allows (65c2af1)
+   * - top slew after the ECO
+     - repair_design weighs a net by the platform's wire estimate (0.17 fF/um); net42503 of M16 held 52 fF over
+       92 um of spread, reached 481 ps at its far pins on the extracted wires of route.spef, and repair_design
+       left it as it was (a probe of M16's routed database: 190 violations found, 189 nets repaired, this one
+       untouched)
+     - ``repeat_slow_nets`` in flow/mpe/eco_route.tcl: each signal net that still breaks the limit on its extracted
+       wires after repair_design gets a BUFx6f half way from its driver to the centre of its farther pins
+       (5daf3fb)
+   * - top setup after the ECO
+     - new nets are timed without wires until routed (EST-0027), so repair sizes their drivers for the pins alone:
+       the ECO of M16 added ``wire54769``, a BUFx2 that drove 39.6 fF after the reroute (198 ps) on the -37.6 ps
+       path from ``u_gather.read_data[480]``
+     - BUFx2 and BUFx3 barred for the whole top ECO (e11df11)
+   * - top tree stage
+     - R13 stopped in the top's tree stage at DPL-0036 on ``clkbuf_3_3__f_clk_edge_inputs_net``
+     - legalization after the tree with the ECO's reach of 2000 sites and 400 rows (5ca4ba3)
+   * - tile hold at FF in sign-off
+     - S28: -0.2 ps at FF on ``bcast_in[3]`` to ``u_bcast.bcast_out[3]_reg``, where the flow's final report read
+       +7.4 ps. With SS and FF loaded together the tile's reference register stood 10.6 ps after the FF mean
+       (trial E2)
+     - ``tighten_port_references`` moved to flow/backend.tcl and called in the tile's ECO, in the threshold
+       swaps of both levels, and in the final report of both levels (branch tile13, 4cd4b3c; not in R13)
+   * - scan shift simulation
+     - R13's tile scan_sim failed once after 150 s with an empty stage log, and passed when make ran it again
+     - a failing step prints the end of its own log (branch tile13, 078dd38; seen on a corrupt database)
+
+How R13 ran
+-----------
+
+.. code-block:: text
+
+   04:03  git clone of bf31180 to /work/release, build -> /var/cache/londrina-mpe/r13/build (empty)
+          make -j1 views-final-mpe_tile gds-mpe_tile scan-sim-mpe_tile image-final-mpe_tile
+   04:23  fast-forward to 5daf3fb, 04:31 to e11df11 (RTL of the feeder and the top's ECO; no tile input changed,
+          and no top stage had run but synthesis)
+   05:29  the tile's make ended: every tile stage built, scan_sim failed after 150 s
+          make -j2 signoff SIGNOFF_FLAGS=--record: tile scan_sim ran again and passed (428 s); the tile's
+          sign-off S28 ran beside the top's stages; the top's tree stage failed (DPL-0036)
+   06:03  fast-forward to 5ca4ba3 (flow/mpe/cts.tcl only)
+          make -j2 gds-mpe views-final-mpe bumps-mpe scan-sim-mpe image-final-mpe
+
+Stage times of the tile at 8 threads (the machine also ran trial E1): synthesis 42 s, placement 424 s, tree 124 s,
+global route 141 s, detailed route 1,920 s, ECO 1,898 s, swaps 80 s, final 61 s, three views about 35 s each.
+
+Tile run T15 and sign-off run S28
+---------------------------------
+
+The tile's inputs are those of T14, but its synthesized netlist is not byte-identical to T14's (numbering of
+internal nets in ``g_lane[0].u_lane`` differs; the stamps differ too, since 0f12c13 changed the flow scripts'
+comments), and every later database differs. 46,217 synthesized cells, 52,941 placed, 8,082.6 um2, 58.0%.
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed, 262 s
+           fail hold/func/FF: -0.000205 ns (at least 0), bcast_in[3] to u_bcast.bcast_out[3]_reg/D;
+                2 of 16312 endpoints miss, by 0.000384 ns in all
+           fail hold/shift/FF: -0.000205 ns (at least 0), bcast_in[3] to u_bcast.bcast_out[3]_reg/D
+   SIGNOFF FAIL mpe_tile (not signed off): 26 passed; failed: slack
+
+Setup +61.0 ps at SS, 26.38 mW, die 14,568 um2. The path: the input delay counts from
+``g_lane[9].u_lane.operand_b[11]_reg/CLK`` (206.0 ps at FF), the capture register's clock arrives at 251.1 ps, and
+two hold buffers give 52.5 ps of data path. The flow's final report read +7.4 ps at FF.
+
+Trial E1: the top's new ECO on M16's routed database
+----------------------------------------------------
+
+flow/eco.tcl with flow/mpe/eco_route.tcl of e11df11 (detailed route at 8 threads instead of 14) on M16's route.odb
+and route.spef, then the flow's extraction and a report on the ECO's database (both corners loaded, port delays as
+the SDC gives them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the ECO's reroute, extracted
+     - M16 (4ddf6e4)
+     - E1 (e11df11)
+   * - setup at SS
+     - -151.9 ps, TNS -785.4 ps
+     - -72.3 ps, TNS -483.5 ps
+   * - hold at SS / FF
+     - -7.4 / -13.1 ps
+     - -6.0 / -11.8 ps
+   * - slew pins over 320 ps
+     - 71 after the swaps (final report, the same count as S27)
+     - 13 before the swaps
+   * - repeaters from ``repeat_slow_nets``
+     - none
+     - 27 (one net left: a port's or a clock pin's)
+   * - detailed route
+     - 4,400 s at 14 threads under load, 0 violations
+     - 3,751 s at 8 threads under load, 0 violations
+
+E1 was not carried through the swaps, the final stage or sign-off.
+
+Trial E2: the tile's ECO with port delays against each corner's mean, on T15
+----------------------------------------------------------------------------
+
+Branch tile13 (4cd4b3c, thread counts lowered to 4 in the worktree) on a copy of T15's build from route.spef on:
+the ECO, extraction, the swaps, the final stage and the GDS, then
+``signoff run signoff/mpe_tile.toml --only slack -j 4`` on the result. The ECO's report:
+
+.. code-block:: text
+
+   port delays given again 2124
+   clk reference u_fetch.g_word[2].word[10]_reg/CLK: +7.6 ps from the SS mean, +10.6 ps from the FF mean
+   with the port delays given again
+   hold_wns_ps_FF -2.2
+   hold_tns_ps_FF -8.5        (-3.4 before the delays were given again)
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - T15 (R13, S28)
+     - E2
+   * - flow's final report, setup at SS / hold at FF
+     - +54.6 / +7.4 ps (delays as the SDC gives them)
+     - +42.5 / +7.5 ps (delays given again)
+   * - sign-off slack, setup at SS / hold at FF
+     - +61.0 / -0.2 ps (FAIL)
+     - +50.9 / +7.5 ps (PASS, 30 of 30 items)
+   * - cells, area
+     - 52,941, 8,082.6 um2
+     - 52,997, 8,088.3 um2
+
+With the delays given again, the flow's hold at FF equals sign-off's. E2 ran only the slack check; its tile was not
+used by any top run.
