@@ -308,3 +308,52 @@ proc set_route_layers {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# Sign-off times each corner in a session of its own, where at_mean_arrival names the port
+# register nearest that corner's mean. With SS and FF loaded together it names one register for
+# both, which can stand tens of ps from either mean, so the flow then times the ports against
+# other budgets than sign-off does. Each referenced port delay is given again with -add_delay
+# (which keeps the worse of two values on one reference), moved by the reference's distance
+# from the SS mean for setup and from the FF mean for hold. The flow then times no port more
+# leniently than sign-off would, at the corners where sign-off judges each check.
+proc tighten_port_references {} {
+  set path $::build_dir/report/port_references.sdc
+  write_sdc -no_timestamp $path
+  set offsets [dict create]
+  set given 0
+  foreach line [split [file_text $path] \n] {
+    if {![regexp {^set_(input|output)_delay } $line -> kind] || ![string match "* -reference_pin *" $line]} {
+      continue
+    }
+    if {![regexp {^(set_\S+) (-?[\d.]+) (-clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] .*)$} \
+        $line -> command value tail clock side reference]} {
+      error "tighten_port_references: unparsed line in $path: $line"
+    }
+    set key [list $clock $reference]
+    if {![dict exists $offsets $key]} {
+      lassign [::clock_arrival::measure $clock] - - means
+      set pin [get_pins $reference]
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      set distance {}
+      foreach corner {SS FF} {
+        if {![dict exists $means $corner] || ![dict exists $rising $clock $corner]} {
+          error "tighten_port_references: no $corner arrival at $reference for $clock"
+        }
+        dict set distance $corner [sta::time_sta_ui [expr {[dict get $rising $clock $corner] - [dict get $means $corner]}]]
+      }
+      dict set offsets $key $distance
+    }
+    set distance [dict get $offsets $key [expr {$side eq "max" ? "SS" : "FF"}]]
+    # an input is timed from the reference's arrival, an output's requirement counts from it
+    set moved [expr {$kind eq "input" ? $value - $distance : $value + $distance}]
+    eval $command [format %.4f $moved] $tail
+    incr given
+  }
+  set lines [list "port delays given again $given"]
+  dict for {key distance} $offsets {
+    lassign $key clock reference
+    lappend lines [format "%s reference %s: %+.1f ps from the SS mean, %+.1f ps from the FF mean" \
+      $clock $reference [dict get $distance SS] [dict get $distance FF]]
+  }
+  return $lines
+}

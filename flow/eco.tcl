@@ -150,6 +150,8 @@ set clock_resized 0
 set clock_cloned 0
 set enables_split 0
 set hold_patched 0
+set reference_lines [tighten_port_references]
+set tightened [slack_lines {SS FF}]
 # The changed nets are rerouted within the standing global routes.
 global_route -start_incremental
 
@@ -216,6 +218,7 @@ global_connect
 
 write_db $build_dir/eco.odb
 
-set lines [concat [list "before the ECO, extracted"] $before [list \
+set lines [concat [list "before the ECO, extracted"] $before $reference_lines \
+  [list "with the port delays given again"] $tightened [list \
   "clock_drivers_resized $clock_resized" "clock_drivers_cloned $clock_cloned" "enable_buffers_added $enables_split" "hold_buffers_patched $hold_patched" "moved_cells [dict size $moved]" "rerouted_nets $rerouted" "all_nets_routed $routed_all" "nets_renamed $nets_renamed" "cells [llength [logic_cells $block]]"]]
 write_summary $report_dir/eco.txt $lines

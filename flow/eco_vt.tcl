@@ -36,6 +36,8 @@ set setup_margin 3
 set balance_lines {}
 if {$design eq "mpe"} {
   source flow/mpe/port_clocks.tcl
+} else {
+  set balance_lines [tighten_port_references]
 }
 
 proc scene_worst {corner min_max} {

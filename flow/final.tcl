@@ -31,6 +31,8 @@ write_spef $build_dir/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/final.spef
 }
+# the port delays against each corner's own mean, as sign-off times them
+set reference_lines [tighten_port_references]
 
 set timing_report $report_dir/final_timing.rpt
 tee -quiet -file $timing_report {report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1}
@@ -43,7 +45,7 @@ foreach inst [standard_cells $block] {
     lappend placed $inst
   }
 }
-write_summary $report_dir/final.txt [concat [slack_lines {SS FF}] [list \
+write_summary $report_dir/final.txt [concat [slack_lines {SS FF}] $reference_lines [list \
   "cells [llength [logic_cells $block]]" \
   "cell_area_um2 [format %.1f [master_area $block [logic_cells $block]]]" \
   "utilization_pct [format %.1f [expr {100.0 * [master_area $block $placed] / [core_area $block]}]]" \
