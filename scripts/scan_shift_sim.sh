@@ -15,6 +15,13 @@ tile_odb=${5:-}
 tile_chains=${6:-}
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 mkdir -p "$out"
+
+# a step that fails shows the end of its own log, which the stage's log would otherwise lack
+step_failed() {
+  echo "scan shift: $1 failed; the end of $2:" >&2
+  tail -n 30 "$2" >&2 || true
+  exit 1
+}
 export TMPDIR=/tmp
 
 inputs=("$odb" "$chains")
@@ -29,7 +36,8 @@ for path in "${inputs[@]}"; do
 done
 
 netlist() {
-  SCAN_ODB=$1 SCAN_NETLIST=$2 openroad -threads 4 -no_init -exit scripts/scan_netlist.tcl >"$2.log" 2>&1
+  SCAN_ODB=$1 SCAN_NETLIST=$2 openroad -threads 4 -no_init -exit scripts/scan_netlist.tcl >"$2.log" 2>&1 \
+    || step_failed "the netlist of $1" "$2.log"
 }
 
 # chain report rows as: index flops tile_chain (empty outside the top's compute chains)
@@ -86,7 +94,7 @@ done < <(chain_rows "$chains")
   done
   echo "write_verilog -noattr $out/cells.v"
 } >"$out/cells.ys"
-yosys -q -s "$out/cells.ys" >"$out/cells.log" 2>&1
+yosys -q -s "$out/cells.ys" >"$out/cells.log" 2>&1 || step_failed "the cell models" "$out/cells.log"
 
 # The precompiled headers are left unused: with --hierarchical, parallel makes of the tile's
 # block sometimes read one half written ("one or more PCH files were found, but they were invalid").
@@ -94,7 +102,7 @@ verilator --binary --timing --hierarchical -j 8 -O1 -Wno-fatal -Wno-lint -Wno-st
   -MAKEFLAGS "VK_PCH_I_FAST= VK_PCH_I_SLOW=" \
   --top-module "${level}_scan_tb" --Mdir "$out/obj" -o scan_tb \
   tests/scan/scan.vlt tests/scan/scan_shift.sv "tests/scan/${level}_scan_tb.sv" tests/scan/icg_model.v "$out/cells.v" "${sources[@]}" \
-  >"$out/verilator.log" 2>&1
+  >"$out/verilator.log" 2>&1 || step_failed "verilator" "$out/verilator.log"
 
 "$out/obj/scan_tb" "${plusargs[@]}" +verilator+seed+1 +verilator+rand+reset+2 | tee "$out/sim.log"
 grep -q '^PASS: every chain returns the pattern' "$out/sim.log"
