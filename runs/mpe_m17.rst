@@ -148,3 +148,50 @@ the ECO, extraction, the swaps, the final stage and the GDS, then
 
 With the delays given again, the flow's hold at FF equals sign-off's. E2 ran only the slack check; its tile was not
 used by any top run.
+
+Top run M17 (R13, commit 5ca4ba3)
+---------------------------------
+
+The top of 5ca4ba3 on the tile of T15: 34,626 synthesized cells (tiles left out), 9,340 flops, 58,558 placed cells,
+9,020.4 um2. Stage times at 8 threads (detailed routes at 14): floorplan 14 s, grid 286 s, placement 541 s, scan
+61 s, tree 291 s (after the fix), scan shift simulation 746 s (the level's stages wait for it), global route 1,997 s,
+detailed route 3,679 s (CI ran beside it), ECO 2,911 s (its detailed route 2,738 s), swaps 266 s, final 149 s, GDS
+48 s, three views 73 to 87 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (extracted from detailed route on)
+     - setup at SS
+     - hold at SS / FF
+   * - tree, after repair (placement wires)
+     - +2.5 ps
+     - 0.0 / +3.2 ps
+   * - global route, after three repair rounds (0 overflow in each)
+     - -106.0 ps (TNS -2,064.1)
+     - -1.7 / -9.2 ps
+   * - before the ECO
+     - -126.3 ps (TNS -6,104.2)
+     - -23.8 / -12.7 ps
+   * - after the ECO's reroute (0 violations), before the swaps
+     - -59.9 ps (TNS -359.7)
+     - -7.0 / -17.7 ps
+   * - final report (delays as the SDC gives them)
+     - +3.4 ps
+     - +19.9 / -10.1 ps
+
+The ECO found 126 slew violations, inserted 97 buffers in 126 nets, added 8 repeaters on nets that still broke the
+limit on their extracted wires (2 nets left: a port's or a clock pin's), and its hold repair stopped at RSZ-0064
+again. The port-clock swaps took the widest port register from 57.4 to 27.5 ps off the mean. The swap stage's own
+figures after its swaps (setup -3,046.5 ps at SS, -2,825.3 ps at FF) are the timer's misreading after replace_cell,
+which its comment describes; the final stage, reading the database again, found +3.4 ps. Its one round of swaps
+(253 cells) may have been cut short by that misreading; this was not traced.
+
+The final report's worst hold path at FF: ``edge_data[63]`` through the input buffer, an OA211 and an AND2 into
+``u_feeder.in_valid_reg`` (-10.1 ps): the capture clock arrives at 527.9 ps and the input delay counts from 453.0 ps.
+Nine pins exceed the slew limit in the final report (worst ``place33105/A`` at 405.6 ps); M16's final report had 71.
+
+``make check-targets`` on T15 and M17: PASS (tile 58.0%, SLVT 18.3% and 4.3%, 6 bus stages, channels 9.97 to
+10.01 um).
+``make check-floorplan-final``: PASS, 17 chains through all 9,340 top flops.
+`make handoff` in R13 after M17: `handoff PASS: 30 files in build/handoff`.

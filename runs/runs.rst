@@ -665,6 +665,50 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0 judged
      - 58,705
      - 9,003
+   * - T15
+     - mpe_tile
+     - 787efa8
+     - R13 (clean clone of bf31180): T14's inputs, netlist not byte-identical; flow's final report
+     - +54.6
+     - 0
+     - +7.4 FF
+     - 0
+     - 0
+     - 52,941
+     - 8,083
+   * - S28
+     - mpe_tile
+     - 787efa8
+     - sign-off of T15 in R13: SIGNOFF FAIL, 26 passed; failed slack (hold -0.2 ps at FF on bcast_in[3], 2 endpoints)
+     - +61.0
+     - 0
+     - -0.2 FF
+     - 0
+     - 0
+     - 52,941
+     - 8,083
+   * - E1
+     - mpe
+     - a8c7a75, tile views of T14
+     - ECO of e11df11 on M16's routed database, after its reroute, extracted (flow's extraction); no swaps
+     - -72.3
+     - -483.5
+     - -11.8 FF
+     - 0
+     - 0
+     - 58,736
+     - n/a
+   * - E2
+     - mpe_tile
+     - 787efa8
+     - ECO of 4cd4b3c on T15's routed database through the GDS; ``signoff --only slack``: 30 of 30 passed
+     - +50.9
+     - 0
+     - +7.5 FF
+     - 0
+     - 0
+     - 52,997
+     - 8,088
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
 S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27). T4's slack is from global route
