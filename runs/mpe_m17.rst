@@ -195,3 +195,40 @@ Nine pins exceed the slew limit in the final report (worst ``place33105/A`` at 4
 10.01 um).
 ``make check-floorplan-final``: PASS, 17 chains through all 9,340 top flops.
 `make handoff` in R13 after M17: `handoff PASS: 30 files in build/handoff`.
+
+Sign-off run S29 of M17 (checks slack, electrical, clocks and ir only)
+----------------------------------------------------------------------
+
+``signoff run signoff/mpe.toml --only slack,electrical,clocks,ir -j 14 --out /var/cache/londrina-mpe/r13/s29``,
+started at 08:57 UTC on R13's files. With ``--only`` the run is no sign-off; it stands in for the whole run, which
+would not have ended within the session.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 1277 s
+           fail slew/func/SS: 9 pins over; worst place33105/A 0.4056 ns (at most 0.32),
+                u_feeder.in_data[46]_reg/SI 0.3493 ns (at most 0.32)
+           fail slew/shift/SS: 9 pins over (the same pins)
+   OPEN  slack        34 of 36 items passed, 1277 s
+           fail hold/func/FF: -1.3e-05 ns (at least 0), edge_data[63] to u_feeder.in_valid_reg/D;
+                1 of 26113 endpoints miss, by 1.3e-05 ns in all
+           fail hold/shift/FF: the same path
+
+Setup is met at SS, TT and FF in both modes; the worst setup path at SS has +3.4 ps (timing/func/SS/setup.rpt). Hold
+at SS is +19.9 ps and at TT +10.7 ps. The tool's lines also quoted the clone's pending rows, which still described S27 (left out above).
+
+.. list-table:: S27 on M16 against S29 on M17
+   :header-rows: 1
+
+   * - check
+     - S27
+     - S29
+   * - setup at SS
+     - -60.1 ps (10 endpoints)
+     - +3.4 ps
+   * - hold at FF
+     - met
+     - -0.013 ps (1 endpoint)
+   * - slew pins at SS / TT / FF
+     - 71 / 42 / 36
+     - 9 / 0 / 0

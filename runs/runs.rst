@@ -709,9 +709,31 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0
      - 52,997
      - 8,088
+   * - M17
+     - mpe
+     - d48bedf, tile views of T15
+     - R13, flow of 5ca4ba3 (slew repeaters in the ECO, weak buffers barred); flow's final report
+     - +3.4
+     - 0
+     - -10.1 FF
+     - 0
+     - 0
+     - 58,558
+     - 9,020
+   * - S29
+     - mpe
+     - d48bedf, tile views of T15
+     - slack, electrical, clocks and ir of M17 (``--only``, no sign-off): setup met at every corner; open hold (1 endpoint) and slew (9 pins at SS)
+     - +3.4
+     - 0
+     - -0.013 FF
+     - 0
+     - not run
+     - 58,558
+     - 9,020
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27). T4's slack is from global route
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27), mpe_m17.rst (R13: T15, S28, M17, S29; trials E1 and E2). T4's slack is from global route
 with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
 off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.
