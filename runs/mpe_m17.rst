@@ -232,3 +232,39 @@ at SS is +19.9 ps and at TT +10.7 ps. The tool's lines also quoted the clone's p
    * - slew pins at SS / TT / FF
      - 71 / 42 / 36
      - 9 / 0 / 0
+
+Flat timing of M17 with T15
+---------------------------
+
+``scripts/flat_timing.tcl`` on S29's netlist and parasitics and S28's tile files, func mode only, SS and FF in two
+sessions side by side at 4 threads (FLAT_MODES=func, FLAT_CORNERS=SS or FF, started at 09:24). Shift mode was not
+run. Each summary ends in FAIL, for its miss and since not every mode and corner was timed:
+
+.. code-block:: text
+
+   flat timing FAIL: func SS setup -16.6 hold 17.3 (ps); negative setup slack
+   flat timing FAIL: func FF setup 147.5 hold -0.2 (ps); negative hold slack
+
+   crossing (SS)    setup ps    hold ps
+   top to tile          -7.4      114.6
+   tile to top         -16.6       55.4
+
+   -16.6  g_tile[6].u_tile/u_flush.scatter_req_addr[0]_reg/QN -> u_scatter.data[838]_reg/D
+    -7.4  u_scatter.g_tile[3].ready_q_reg/QN -> g_tile[3].u_tile/u_flush.accepting_reg/D
+    -0.2  edge_data[63] -> u_feeder.in_valid_reg/D           (hold, FF)
+
+The boundary met setup in both directions with M16 and T14 (+66.8 and +2.9 ps) and misses it with M17 and T15;
+the top and the tile both changed between the two pairs, and the cause was not traced. Inside the top, the worst
+flat setup path is now +3.4 ps or better, and the flat hold miss is the one that S29 found.
+
+Not run or not checked
+----------------------
+
+- R13 is not a release run: it was fast-forwarded three times while it ran, and its top's sign-off ran four checks
+  only. The tile's make was a separate invocation before ``make signoff``.
+- S29's clocks and ir checks had not ended when these records were committed (09:37 UTC); drc, lvs, bench,
+  mutants and the other checks were not run on M17. Power was not read.
+- Flat timing in shift mode was not run. ``make reset-x`` ran on d48bedf's RTL (five cases pass), which 8a8c2a9
+  keeps; it was not run in R13.
+- Why the swap stage's figures went wrong after its swaps, and whether that cut its rounds short, was not traced.
+- Why T15's netlist differs from T14's with the same tile inputs was not traced.

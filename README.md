@@ -50,7 +50,7 @@ S28 of R13 where named.
 | port skew, top | 5% of the period around the mean | M17 in the flow: widest port register 27.5 ps from the mean at SS; S24 on M15: 36.8 ps | run M17, sign-off run S24 |
 | clock slew, top | 60 ps at TT | met on M16 (S27's clocks check failed only on its stale pending row) | sign-off run S27 |
 | power | no target | tile 26.4 mW; top 410.9 mW with the tiles, on the workload (M15) | sign-off runs S23, S24 |
-| flat timing | both levels, every corner and mode | M16 with T14: tile boundary met at SS (setup +66.8 ps in, +2.9 ps out; hold +90.3 ps); func SS setup -60.1 ps on the same input as the top's miss, hold +15.6 ps; func FF, shift SS and shift FF pass | `scripts/flat_timing.tcl` on S27's and S26's files |
+| flat timing | both levels, every corner and mode | M17 with T15, func mode: SS setup -16.6 ps tile to top and -7.4 ps top to tile (miss), hold +17.3 ps; FF setup +147.5 ps, hold -0.2 ps (miss); shift not run. M16 with T14 met the boundary | `scripts/flat_timing.tcl` on S29's and S28's files |
 | cells | tile about 27,000, top about 18,000 | tile 52,941 placed (46,217 synthesized), top 58,558 placed (34,626 synthesized) | runs T15, M17 |
 
 ## Closed and open
@@ -77,6 +77,8 @@ causes):
   was stopped; the moved M6 pairs are not yet judged.
 - No release run: R13 was fast-forwarded while it ran and its top sign-off ran only the slack, electrical, clocks
   and ir checks; runs/signoff.csv still holds S16's figures.
+- Flat timing of M17 with T15: the tile boundary misses setup at SS (-16.6 ps tile to top, -7.4 ps top to tile),
+  and hold at FF is -0.2 ps on the same input path as S29's miss; shift mode was not run.
 - The engine's rate on batches of very small or of 128-edge groups (DR-2, DR-19).
 
 RTL freeze is declared at commit 5a8e5aa's RTL. Commit 787efa8 changes it after the freeze, citing the flat timing of M13 with T13. Its layout, runs T12 and M12: the tile has 46,210 synthesized cells,
