@@ -261,8 +261,10 @@ proc repair_clock_slew {block drivers {span 40}} {
 }
 
 # hold repair leaves a few endpoints short in every round (RSZ-0064), so each endpoint still
-# short gets hold buffers of its own at its pin, one at a time, while its setup has room for
-# one more (an HB4xp67 at RVT takes about 73 ps at SS)
+# short gets hold buffers of its own at its pin, one at a time: an HB4xp67 (about 73 ps at SS)
+# while its setup has 100 ps of room, else an HB1xp67 (about 31 ps at SS and 12 ps at FF at the
+# top's u_feeder.in_valid_reg/D) while it has 45 ps. An input path with 88 ps of setup room and
+# 10 ps short of hold at FF otherwise kept its miss.
 proc patch_hold {margin prefix} {
   set patched 0
   set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
@@ -270,11 +272,13 @@ proc patch_hold {margin prefix} {
   foreach name $names {
     for {set step 0} {$step < 8} {incr step} {
       set pin [get_pins $name]
-      if {[get_property $pin slack_min] >= $margin || [get_property $pin slack_max] < 100} {
+      set room [get_property $pin slack_max]
+      if {[get_property $pin slack_min] >= $margin || $room < 45} {
         break
       }
+      set cell [expr {$room >= 100 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
       set buffer $prefix$patched
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name $buffer -net_name ${buffer}_net
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $buffer -net_name ${buffer}_net
       incr patched
     }
   }
