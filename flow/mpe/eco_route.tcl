@@ -3,8 +3,8 @@
 # and its first passes visit the whole die all the same
 
 # repair_design weighs a net by its own estimate of the wire (the platform's 0.17 fF/um), and
-# some of the top's routed nets carry three times that: in run M16, net42503 held 52 fF over
-# 92 um, reached 481 ps at its far pins, and repair_design left it as it was. A signal net that
+# some of the top's routed nets carry three times that, so repair_design leaves nets that break
+# the limit on their extracted wires (runs/mpe_m17.rst, "top slew after the ECO"). A signal net that
 # still breaks the slew limit on its extracted wires gets a repeater half way from its driver to
 # the centre of its farther pins, and the repeater drives those pins. Returns the repeaters
 # added, the nets left as they were (a port's or a clock pin's), and the names not found.
@@ -80,8 +80,8 @@ foreach name $slow_enables {
 # percent. The hold buffers are barred until the hold repair, or repair_design takes the weak
 # ones for repeaters on long wires. The nets that repair makes are timed without wires until
 # they are routed (EST-0027), so it sizes their drivers for the pins alone: the two weakest
-# buffers stay barred for the rest of the ECO. In M16 a BUFx2 repeater that it added drove
-# 39.6 fF after the reroute (198 ps) on the -37.6 ps path from u_gather.read_data[480].
+# buffers stay barred for the rest of the ECO, since a BUFx2 added this way can meet the full
+# load of a long wire after the reroute.
 set_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set_dont_use $hold_cells
