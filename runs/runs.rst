@@ -731,9 +731,42 @@ cells, taps, tree and repair buffers included, fill left out.
      - not run
      - 58,558
      - 9,020
+   * - S30
+     - mpe
+     - d48bedf, tile views of T15
+     - ir of M17 (``--only ir``, no sign-off): VDD 2.46%, VSS 2.35%, both within 2.5%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 58,558
+     - 9,020
+   * - E3
+     - mpe
+     - d48bedf, tile views of T15
+     - swaps and final stage of 96ac4bb on M17's ECO database, each port group's mean within 6 ps of the port mean; not kept
+     - -6.2
+     - -21.1
+     - -0.4 FF
+     - 0
+     - not run
+     - 58,558
+     - 9,020
+   * - E4
+     - mpe
+     - d48bedf, tile views of T15
+     - probe: one HB1xp67 at ``u_feeder.in_valid_reg/D`` on E3's baseline final database, no reroute; that endpoint only
+     - +57.1 (endpoint)
+     - n/a
+     - +1.6 FF (endpoint)
+     - n/a
+     - not run
+     - 58,559
+     - n/a
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27), mpe_m17.rst (R13: T15, S28, M17, S29; trials E1 and E2). T4's slack is from global route
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27), mpe_m17.rst (R13: T15, S28, M17, S29; trials E1 and E2), release_r14.rst (R14: T16, S31, M18, S32; S30; trials E3 and E4). T4's slack is from global route
 with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
 off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.
