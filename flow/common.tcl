@@ -17,7 +17,7 @@ foreach tag $vt_tags {
   lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-# nldm liberty by corner (SS 0.63 V 100 C, TT 0.70 V 0 C, FF 0.77 V 25 C)
+# nldm liberty by corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, as the libraries state)
 foreach corner {SS TT FF} {
   set liberty($corner) {}
   foreach vt $vt_names {
