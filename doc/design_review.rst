@@ -142,7 +142,8 @@ A row whose test has not yet run says so.
      - top sign-off run ``ir`` with the tiles' loads: 5.35% on VDD and 5.48% on VSS at the spine's SRAMs (sign-off
        run S9), 5.90% and 5.58% (S11), against 2.5%; with M7 and M8 doubled, 3.71% and 3.28% on M8's layout
        (runs/mpe_m9.rst); 3.71% on VDD and 3.29% on VSS at the tiles in sign-off run S14, on run M11, which has
-       that grid. The tile's own drop is 0.29% (sign-off runs S8 and S13).
+       that grid; VSS 2.52% in S24 (M15); VDD 2.46% and VSS 2.35% in S30 (M17), with the M6 pairs 2.3 um from
+       each tile row's middle; 2.35% on each rail in S32 (M18, release run R14), within the limit. The tile's own drop is 0.26% on VDD and 0.37% on VSS in S31 (T16).
    * - DR-19
      - Found by the bench: with one-edge groups the engine retires 283 edges per 1000 cycles. The flush writes a
        group's four words one after another through the scatter crossbar, about 27 cycles a group, more than the 19

@@ -6,10 +6,12 @@ ring's ``ring_clk`` at 5 ns. It holds eight copies of the hardened tile ``mpe_ti
 macros and the logic of the spine. The chip places sixteen copies of ``mpe``. The ports and their protocols are
 defined in doc/interface.rst, and the function in doc/specification.rst.
 
-The top is not signed off. Its views come from run M14 (commit 5806fe0), which has no sign-off run yet, and its last
-sign-off run, S19 on run M13, ended in SIGNOFF FAIL (see Open items). The tile's views come from run T13, which
-sign-off runs S18 and S20 pass. Figures below name the run that made them. Figures marked ``make handoff`` were
-measured by the hand-off's own read-back on run M14's final netlist and the flow's extraction, not by a sign-off run.
+The views come from release run R14: one ``make signoff`` of commit 96ac4bb in a clean clone with an empty build
+folder (runs/release_r14.rst). The tile, run T16, is signed off: its sign-off run S31 ends in SIGNOFF PASS. The top,
+run M18, is not signed off: its sign-off run S32 ends in SIGNOFF OPEN, with 27 checks passed and slack and
+electrical failed (see Open items). Figures below name the run that made them. Figures marked
+``make handoff`` were measured by the hand-off's own read-back on run M18's final netlist and the flow's extraction,
+not by a sign-off run.
 
 Views
 -----
@@ -76,7 +78,8 @@ Outline and pins
    * - core
      - 1.08 um inside the outline on every side
 
-The pins by interface, with x measured from the origin (the centre of the south and north edges is at x = 367.416 um):
+The pins by interface, with x measured from the origin (the centre of the south and north edges is at x = 367.416 um).
+A span runs from the first pin shape's edge to the last one's, as the LEF of run M18 gives them:
 
 .. list-table::
    :header-rows: 1
@@ -100,27 +103,27 @@ The pins by interface, with x measured from the origin (the centre of the south 
    * - edge stream
      - ``edge_valid``, ``edge_data[63:0]``, ``edge_ready``
      - south
-     - x 330.156 to 352.908
+     - x 331.008 to 354.072
      - M5, M7
    * - clocks and resets
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
      - south
-     - x 361.452 to 361.744
+     - x 361.440 to 361.760
      - M5 (``clk``), M7
    * - register ring
      - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``, ``ring_out_data[31:0]``
      - south
-     - x 373.452 to 379.692
+     - x 373.440 to 379.704
      - M5
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
      - south
-     - x 407.436 to 427.404
+     - x 407.424 to 427.416
      - M5
    * - node-update port
      - ``node_req_*``, ``node_rsp_*``
      - north
-     - x 330.000 to 420.588
+     - x 336.512 to 420.984
      - M5, M7
 
 The bus pins are 0.240 x 0.024 um. Bits 255:0 lie level with the south row of tiles (y 11.232 to 84.696) and bits
@@ -196,16 +199,16 @@ The static drop limit of 3% of the supply on each rail is shared between the lev
      - run
    * - ``mpe_tile``
      - 0.5%
-     - 0.29%
-     - sign-off run S18 on run T13
+     - 0.26% on VDD, 0.37% on VSS
+     - sign-off run S31 on run T16
    * - ``mpe``
      - 2.5%
-     - 2.26% on VDD, 1.92% on VSS
-     - sign-off run S19 on run M13
-   * - ``mpe``, run M14
+     - 2.35% on VDD, 2.35% on VSS
+     - sign-off run S32 on run M18
+   * - ``mpe``, the same grid
      - 2.5%
-     - open
-     - no sign-off run yet
+     - 2.46% on VDD, 2.35% on VSS
+     - ``signoff run --only ir`` S30 on run M17
 
 .. list-table:: Power on the workload, at TT
    :header-rows: 1
@@ -215,14 +218,11 @@ The static drop limit of 3% of the supply on each rail is shared between the lev
      - power
      - run
    * - ``mpe_tile``
-     - 25.95 mW
-     - sign-off run S18 on run T13
+     - 26.41 mW
+     - sign-off run S31 on run T16
    * - ``mpe``, its eight tiles included
-     - 406.0 mW
-     - sign-off of levels and power on run M13 after S20 (runs/mpe_m13.rst)
-   * - ``mpe``, run M14
-     - open
-     - no sign-off run yet
+     - 411.9 mW
+     - sign-off run S32 on run M18
 
 The SRAMs account for 90 mW of the top's power. They have typical views only, so their share is an estimate.
 
@@ -252,7 +252,7 @@ that face the copy's ports by the mean latency below. The budgets of the positio
 copy's bus registers are clocked at the same mean arrival, so copies that share the bus must see ``clk`` at their pins
 at the same time.
 
-.. list-table:: Latency from the clock pin to the port registers (1,376 of ``clk``, 132 of ``ring_clk``), run M14, ``make handoff``
+.. list-table:: Latency from the clock pin to the port registers (1,376 of ``clk``, 132 of ``ring_clk``), run M18, ``make handoff``
    :header-rows: 1
    :widths: 16 10 18 18 38
 
@@ -263,43 +263,43 @@ at the same time.
      - farthest from the mean (ps)
    * - ``clk``
      - SS
-     - 749.2
-     - 731.5 to 792.6
-     - 43.3
+     - 801.2
+     - 782.3 to 828.2
+     - 27.0
    * - ``clk``
      - TT
-     - 570.2
-     - 562.1 to 595.5
-     - 25.3
+     - 605.4
+     - 585.2 to 624.9
+     - 20.2
    * - ``clk``
      - FF
-     - 469.6
-     - 456.0 to 483.8
-     - 14.2
+     - 493.4
+     - 474.4 to 511.4
+     - 19.0
    * - ``ring_clk``
      - SS
-     - 107.6
-     - 106.0 to 110.5
-     - 2.9
+     - 108.5
+     - 106.6 to 111.9
+     - 3.4
    * - ``ring_clk``
      - TT
-     - 79.6
-     - 78.3 to 81.8
-     - 2.2
+     - 80.4
+     - 78.7 to 83.2
+     - 2.8
    * - ``ring_clk``
      - FF
-     - 63.8
-     - 62.7 to 65.6
-     - 1.8
+     - 64.6
+     - 63.1 to 67.0
+     - 2.4
 
 Latency is taken midway between the early and the late arrival, as the constraints take it. The port skew limit is
-46.9 ps about the mean. Sign-off run S19 on run M13 read a mean of 762.9 ps at SS and a port skew
-of 80.6 ps at SS, 56.5 ps at TT and 48.1 ps at FF. Sign-off's port skew figure for run M14 is open.
+46.9 ps about the mean. Sign-off run S32 on run M18 reads a mean of 807.7 ps at SS and a port skew of 25.4 ps at SS, 26.0 ps
+at TT and 25.9 ps at FF for ``clk``, and a clock slew of 48.1 ps at TT against 60 ps.
 
 The timing views state the spread of the clock tree behind ``clk`` as its earliest and latest sink, the tiles' pins
 and the SRAMs included. Tools that balance a macro's clock pin read these values.
 
-.. list-table:: Clock tree paths of ``clk`` in the views, rising edge, run M14
+.. list-table:: Clock tree paths of ``clk`` in the views, rising edge, run M18
    :header-rows: 1
    :widths: 20 40 40
 
@@ -307,14 +307,14 @@ and the SRAMs included. Tools that balance a macro's clock pin read these values
      - min_clock_tree_path (ps)
      - max_clock_tree_path (ps)
    * - SS
-     - 338.1
-     - 826.5
+     - 355.5
+     - 841.1
    * - TT
-     - 273.3
-     - 646.6
+     - 288.6
+     - 656.3
    * - FF
-     - 237.8
-     - 546.1
+     - 251.8
+     - 553.3
 
 In scan shift both clocks run at 100 MHz from separate tester pins with no phase relation, and no chain crosses
 between them.
@@ -358,16 +358,16 @@ bounded by one compute period to the first stage of their synchronizers, with no
 
    * - corner
      - voltage, temperature
-     - what binds there in sign-off run S19
+     - what binds there in sign-off run S32
    * - SS
      - 0.63 V, 100 C
-     - setup, port skew, data slew
+     - setup (-37.3 ps), data slew (42 pins over), port skew (25.4 ps)
    * - TT
      - 0.70 V, 25 C
-     - clock slew
+     - clock slew (48.1 ps); hold -1.0 ps on one endpoint
    * - FF
      - 0.77 V, 0 C
-     - hold
+     - hold (-13.8 ps)
 
 Every corner is timed on chip variation, with derates of 0.95 early and 1.05 late on cells and wires and of 0.90 and
 1.10 on the SRAMs, which have typical views only. The clock uncertainty is 30 ps for setup and 8 ps for hold.
@@ -390,9 +390,11 @@ The hold view is read with ``read_liberty -min`` after the setup view of its cor
 for hold. The arcs include the engine's clock latency, so the clock at the chip's side must be propagated. With an
 ideal clock the timer takes the views' insertion delay off every arc.
 
-The views were written from run M14's final database and its extracted wires. Timed from the handed-off netlist and
-SPEF with the function constraints, run M14 reads a setup slack of +2.0 ps and a hold slack of +8.3 ps at SS, and a
-hold slack of -0.2 ps at FF (``make handoff``). The flow's own timing of run M14 reads -6.4 ps of hold at FF.
+The views were written from run M18's final database and its extracted wires. Timed from the handed-off netlist and
+SPEF with the function constraints, run M18 reads a setup slack of -37.3 ps and a hold slack of +9.5 ps at SS, a hold
+slack of -2.5 ps at TT and of -15.5 ps at FF (``make handoff``). The flow's own final report of run M18 reads setup
+-37.3 ps at SS and hold -13.2 ps at FF. The tile's views, from run T16, read setup +42.4 ps at SS and hold +4.7 ps at
+FF in the flow; its sign-off run S31 reads +46.9 ps and +4.7 ps.
 
 Reset
 -----
@@ -445,7 +447,7 @@ of tile ``g_tile[k/2]``. Chain 16 runs on ``ring_clk`` and stays in the top. In 
 ``test_mode`` are held high. ``scan_en`` makes every flop take its scan input and opens every clock gate, and
 ``test_mode`` takes the reset synchronizers out of the path. Both are held low in function mode.
 
-.. list-table:: Chains of ``mpe``, scan stage that run M14 started from (run M13's)
+.. list-table:: Chains of ``mpe``, run M18
    :header-rows: 1
    :widths: 16 12 26 18 28
 
@@ -457,23 +459,23 @@ of tile ``g_tile[k/2]``. Chain 16 runs on ``ring_clk`` and stays in the top. In 
    * - 0 to 15, even
      - ``clk``
      - ``scan_in[k]``, ``scan_out[k]``
-     - 542
-     - 4,602
+     - 575, 574 for chains 2 and 8
+     - 4,635, 4,634 for chains 2 and 8
    * - 0 to 15, odd
      - ``clk``
      - ``scan_in[k]``, ``scan_out[k]``
-     - 542, 543 for chains 7 and 15
-     - 4,603, 4,604 for chains 7 and 15
+     - 575, 574 for chains 1, 7 and 13
+     - 4,636, 4,635 for chains 1, 7 and 13
    * - 16
      - ``ring_clk``
      - ``scan_in[16]``, ``scan_out[16]``
      - 145
      - 145
 
-The tile's chains hold 4,060 (chain 0) and 4,061 (chain 1) flops (run T13). All 8,819 flops of the top and all
-8,121 of each tile are on chains. The shift simulation returned the pattern on every chain of both levels' scan
-netlists (release run of commit 2b23499, runs M13 and T13), and ``make handoff`` finds the same flops in the final
-netlists of runs M14 and T13. The chain list names each chain's first and last flop of its own level. The shift rate
+The tile's chains hold 4,060 (chain 0) and 4,061 (chain 1) flops (run T16). The top's chains hold 9,340 of its own
+flops (run M18's chain list). The shift simulation returned the pattern on every chain of both levels' scan netlists
+(the scan shift simulation stages of runs T16 and M18 in R14), and ``make handoff`` finds the same flops in the final
+netlists of runs M18 and T16. ``make check-floorplan-final`` finds 17 chains through all 9,340 top flops in run M18. The chain list names each chain's first and last flop of its own level. The shift rate
 is 100 MHz.
 
 Throughput
@@ -492,24 +494,25 @@ is working on, and groups of fewer than about eight edges are limited by the flu
      - run
    * - workload
      - 410.8
-     - sign-off run S19
+     - sign-off run S32
    * - workload after a failed batch
      - 410.7
-     - sign-off run S19
+     - sign-off run S32
    * - 64-edge groups
      - 396.9
-     - sign-off run S16 (runs/signoff.csv)
+     - sign-off run S31
    * - 128-edge groups
      - 379.3
-     - sign-off run S16 (runs/signoff.csv)
+     - sign-off run S31
    * - one edge a group
-     - 283.3
-     - sign-off run S16 (runs/signoff.csv)
+     - 283.7
+     - sign-off run S31
 
 Open items
 ----------
 
-The top is not signed off. These items are open at the release, with the figures of signoff/pending:
+The top is not signed off. These items are open at the release, with the figures of signoff/pending (release run
+R14):
 
 .. list-table::
    :header-rows: 1
@@ -517,24 +520,17 @@ The top is not signed off. These items are open at the release, with the figures
 
    * - item
      - state
-   * - sign-off of run M14
-     - Run M14, whose views are handed off, has no sign-off run. Its flow reads setup +2.0 ps at SS and hold -6.4 ps
-       at FF.
-   * - top timing
-     - Setup -24.9 ps at SS (36 endpoints) and hold -12.8 ps at FF (3 endpoints), sign-off run S19 on run M13.
-   * - port skew
-     - 80.6 ps at SS against 46.9 ps, 56.5 ps at TT and 48.1 ps at FF (S19). Run M14's figure in sign-off is open.
-   * - clock slew
-     - 132.4 ps at TT against 60 ps on 24 pins (S19).
+   * - top setup
+     - -37.3 ps at SS on 4 endpoints, ``g_queue[3].u_queue.write_ready_reg`` into ``u_feeder.queue_valid[7:2]``
+       (sign-off run S32 on run M18).
+   * - top hold
+     - -13.8 ps at FF (2 endpoints) and -1.0 ps at TT, ``edge_valid`` into ``u_feeder.hunting_reg`` (S32). The
+       views' own read-back reads -15.5 ps at FF and -2.5 ps at TT (``make handoff``).
    * - data slew
-     - 115 pins over the 320 ps limit at SS, the worst at 451.5 ps (S19).
-   * - DRC
-     - Eight markers of M7.S.2 at the north pin band near (383.5, 305.83), among the node-update pins (S19).
+     - 42 pins over the 320 ps limit at SS, 33 at TT and 38 at FF, the worst at 650.8 ps (S32).
    * - flat timing
-     - Run M13 with T13: setup -62.8 ps from the top into the tiles and -46.1 ps from the tiles into the top at SS,
-       hold -23.9 ps at SS and -15.3 ps at FF, the same hold in shift mode.
-   * - static drop and power of run M14
-     - Not measured by a sign-off run (see Power).
+     - Run M18 with T16: setup -66.7 ps from the top into the tiles and -12.1 ps from the tiles into the top at SS;
+       hold -13.7 ps at FF on ``edge_valid``. TT is not timed flat.
    * - rate on other batches
      - 379 to 397 edges per 1000 cycles with 64- and 128-edge groups and 283 with one-edge groups, against 400
        (doc/design_review.rst, DR-2 and DR-19).

@@ -764,6 +764,50 @@ cells, taps, tree and repair buffers included, fill left out.
      - not run
      - 58,559
      - n/a
+   * - T16
+     - mpe_tile
+     - 787efa8
+     - R14 (96ac4bb): flow's final report, port delays against each corner's mean
+     - +42.4
+     - 0
+     - +4.7 FF
+     - 0
+     - 0
+     - 52,985
+     - 8,087
+   * - S31
+     - mpe_tile
+     - 787efa8
+     - sign-off of T16 in R14: SIGNOFF PASS, 27 passed
+     - +46.9
+     - 0
+     - +4.7 FF
+     - 0
+     - 0
+     - 52,985
+     - 8,087
+   * - M18
+     - mpe
+     - d48bedf, tile views of T16
+     - R14 (96ac4bb): flow's final report; 49 slew pins
+     - -37.3
+     - -111.8
+     - -13.2 FF
+     - 0
+     - 0
+     - 58,441
+     - 8,952
+   * - S32
+     - mpe
+     - d48bedf, tile views of T16
+     - sign-off of M18 in R14: SIGNOFF OPEN, 27 passed; open slack (4 setup and 2 hold endpoints) and electrical (42 slew pins at SS)
+     - -37.3
+     - -111.8
+     - -13.8 FF
+     - 0
+     - 0
+     - 58,441
+     - 8,952
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
 S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27), mpe_m17.rst (R13: T15, S28, M17, S29; trials E1 and E2), release_r14.rst (R14: T16, S31, M18, S32; S30; trials E3 and E4). T4's slack is from global route

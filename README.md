@@ -8,83 +8,89 @@ message. One logic-only tile, `mpe_tile`, is placed eight times in the top, `mpe
 eight queues, the gather and scatter crossbars, the coefficient store, the node-update port, the register-ring node
 and all 25 SRAM macros.
 
-![mpe_tile routed, run T14: cells coloured by lane, clock nets drawn](runs/mpe_tile_route_t14.png)
+![mpe routed, run M18 of release run R14 (commit 96ac4bb): the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m18.png)
 
-![mpe routed, run M17 of R13 (commit 5ca4ba3): the spine's units coloured, clock nets drawn, tiles in pink](runs/mpe_route_m17.png)
+## Release 1.0
 
-The tile was signed off on run T14 (sign-off runs S23, S25 and S26: SIGNOFF PASS, 28 checks). The top is not signed
-off. R13 is the first build in a clean clone (runs/mpe_m17.rst), and it did not end as one `make signoff` of one
-commit: the clone was fast-forwarded three times while it ran (RTL and flow fixes, listed there), and the top's
-sign-off ran only four checks (S29). In R13 the tile, rebuilt as T15 from T14's inputs, fails its
-sign-off S28 by 0.2 ps of hold at FF on `bcast_in[3]`; the fix (port delays against each corner's mean in the tile's
-ECO) is on main since 8a8c2a9 and passed the slack check on T15's routed database (trial E2), but no whole tile run has
-used it. The top, M17 (commit 5ca4ba3: the feeder's `edge_ready` from registers, and an ECO that adds repeaters on
-slow nets), reads setup +3.4 ps at SS and hold -10.1 ps at FF (`edge_data[63]` into `u_feeder.in_valid_reg`) in the
-flow's own final report, with 9 slew pins over the limit. Its sign-off run S29 (`--only slack,electrical,clocks,ir`,
-so no sign-off) meets setup at every corner for the first time (+3.4 ps at SS), misses hold by 0.013 ps at FF on
-that one input path, and has 9 slew pins at SS (71 in S27).
+Release 1.0 is commit 96ac4bb. Its release run R14 is one `make signoff` in a clean clone of that commit with an
+empty build folder, started once and not touched (runs/release_r14.rst). The tile, run T16, is signed off: its
+sign-off run S31 ends in **SIGNOFF PASS** (27 checks). The top, run M18, is **not signed off**: its sign-off run S32
+ends in SIGNOFF OPEN, with 27 checks passed and only slack (setup -37.3 ps at SS, hold -13.8 ps at FF) and electrical
+(42 slew pins) failed, each under its row in signoff/pending. `make signoff` then runs the reset simulation (passed), flat timing (the same files timed beside R14 miss at the tile boundary, so it fails), and the target and floorplan checks (passed on the same files beside R14); its own end was not in when this was written. `make handoff`, which `make signoff` runs
+before the top's sign-off, passed on R14's files (30 views), so the views handed off are those of T16 and M18, with
+the top's misses listed below. runs/signoff.csv holds the figures that R14 recorded (`--record`). CI (`.ci/run` in a
+fresh clone with an empty HOME) passed on 96ac4bb and on 9c5993c, the last commit that changes code.
 
 ## Targets and results
 
-Figures are from the runs named in runs/runs.rst. The top's come from run M17 of R13 (commit 5ca4ba3,
-runs/mpe_m17.rst) and its partial sign-off run S29; rows that name M16 and S27 (commit 4ddf6e4, runs/mpe_m16.rst) or
-M15 and S24 (runs/mpe_m15.rst) are older. The tile's come from T14 and its sign-off runs S23 to S26, and from T15 and
-S28 of R13 where named.
+Figures are from release run R14 (commit 96ac4bb): the tile's run T16 and its sign-off run S31, the top's run M18
+and its sign-off run S32, and the checks that `make signoff` ran on their files. Where another run is named, the
+figure is from that run (runs/runs.rst).
 
-| target | requirement | measured | source |
+| target | requirement | measured (R14 unless named) | source |
 |---|---|---|---|
-| compute clock, tile | 938 ps, setup and hold with extracted parasitics | T14: setup +53.9 ps at SS, hold +0.7 ps; T15: setup +61.0 ps, hold -0.2 ps at FF (miss; +7.5 ps with the fix of 8a8c2a9, trial E2, slack check only) | sign-off runs S23, S28 |
-| compute clock, top | 938 ps | setup met at SS, TT and FF (+3.4 ps at SS); hold -0.013 ps at FF (1 endpoint, `edge_data[63]` into `u_feeder.in_valid_reg`) (miss) | sign-off run S29 (slack check of M17) |
-| routing, top | no overflow, no DRC | M17: no overflow in any global route, 0 router violations after the ECO; M16: routing, LVS and DRC pass (459 of 2,294 windows, as the sign-off command samples them) | run M17; sign-off run S27 |
-| throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` (RTL of d48bedf, S28) |
-| throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.7 (one edge a group) | bench; DR-2, DR-19 open |
-| bit-exact messages | every word against the model | all bench runs pass, RTL and both levels' netlists | sign-off runs S26, S27 |
-| coverage | 90% of lines and branches | tile 100% / 100%; top passes in S27 (S24: 99.8% / 99.4%) | sign-off runs S26, S27, S24 |
-| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 9,340 top flops on chains | scan-sim stages and `make check-floorplan-final` in R13 (T15, M17) |
-| reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` (RTL of a8c7a75) |
-| tile utilization | 58% | 58.0% routed | `make check-targets` (T15) |
-| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` (T15, M17) |
-| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` (T15, M17) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37%; top not yet read for M16 (M15: VSS 2.52%, a miss) | sign-off runs S23, S24 |
-| SLVT share | at most 25% of cells per level | tile 18.3%, top 4.3% | `make check-targets` (T15, M17) |
-| port skew, top | 5% of the period around the mean | M17 in the flow: widest port register 27.5 ps from the mean at SS; S24 on M15: 36.8 ps | run M17, sign-off run S24 |
-| clock slew, top | 60 ps at TT | met on M16 (S27's clocks check failed only on its stale pending row) | sign-off run S27 |
-| power | no target | tile 26.4 mW; top 410.9 mW with the tiles, on the workload (M15) | sign-off runs S23, S24 |
-| flat timing | both levels, every corner and mode | M17 with T15, func mode: SS setup -16.6 ps tile to top and -7.4 ps top to tile (miss), hold +17.3 ps; FF setup +147.5 ps, hold -0.2 ps (miss); shift not run. M16 with T14 met the boundary | `scripts/flat_timing.tcl` on S29's and S28's files |
-| cells | tile about 27,000, top about 18,000 | tile 52,941 placed (46,217 synthesized), top 58,558 placed (34,626 synthesized) | runs T15, M17 |
+| compute clock, tile | 938 ps, setup and hold with extracted parasitics | setup +46.9 ps at SS, hold +4.7 ps at FF | sign-off run S31 (T16): SIGNOFF PASS |
+| compute clock, top | 938 ps | setup -37.3 ps at SS (4 endpoints: `g_queue[3].u_queue.write_ready_reg` into `u_feeder.queue_valid`) (miss); hold -13.8 ps at FF and -1.0 ps at TT (`edge_valid` into `u_feeder.hunting_reg`) (miss). M17 of R13 had met setup at every corner (S29) | sign-off run S32 (M18) |
+| routing | no overflow, no DRC | both levels: no overflow in global route, 0 router violations after the ECOs; routing, LVS and DRC pass (DRC on the windows that the sign-off command samples) | S31, S32 |
+| throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` in S32 |
+| throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.7 (one edge a group) | bench in S31; DR-2, DR-19 open |
+| bit-exact messages | every word against the model | all bench runs pass on the RTL and on both levels' netlists | S31, S32 (bench, gatesim) |
+| coverage | 90% of lines and branches | passes on both levels | S31, S32 |
+| scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 9,340 top flops on 17 chains | scan shift simulation stages of T16 and M18; `make check-floorplan-final` in R14 |
+| reset behaviour | no control output unknown after each reset | passes, five cases | `make reset-x` in R14 |
+| tile utilization | 58% | 58.0% routed | `make check-targets` in R14 |
+| channels between tiles | at most 12 um | 9.97 to 10.01 um | `make check-targets` in R14 |
+| bus stages | at most 7 cycles pin to pin | 6, all 512 bits traced | `make check-targets` in R14 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.26% VDD, 0.37% VSS; top 2.35% VDD, 2.35% VSS | S31, S32 |
+| SLVT share | at most 25% of cells per level | tile 18.4%, top 4.1% | `make check-targets` in R14 |
+| port skew | 5% of the period around the mean | tile 22.3 ps at SS; top 25.4 ps at SS (26.0 at TT, 25.9 at FF) | S31, S32 |
+| clock slew | 60 ps at TT | tile 39.2 ps; top 48.1 ps | S31, S32 |
+| data slew | 320 ps | tile: 0 pins over, worst 288.4 ps; top: 42 pins over at SS, worst 650.8 ps on a net that the ECO made (miss) | S31, S32 |
+| power | no target | tile 26.41 mW; top 411.9 mW with the tiles, on the workload at TT | S31, S32 |
+| flat timing | both levels, every corner and mode | func and shift at SS and FF: setup -66.7 ps at SS top to tile and -12.1 ps tile to top (miss), hold -13.7 ps at FF on the top's `edge_valid` input (miss); TT not timed flat | `scripts/flat_timing.tcl` on S31's and S32's files |
+| outline | tile at most 14,570 um2, top at most 224,800 um2 | 14,568 um2 (169.67 x 85.86 um) and 224,793 um2 (734.83 x 305.91 um) | goals in S31, S32 |
+| cells | tile about 27,000, top about 18,000 | tile 52,985 placed (46,217 synthesized), top 58,441 placed (34,626 synthesized) | runs T16, M18 |
 
 ## Closed and open
 
-Closed: the specification (doc/specification.rst, doc/interface.rst) and its review table (doc/design_review.rst); the
-integration notes (doc/integration.rst) and `make handoff`, which copies and reads back both levels' views (it passed
-on T15's and M17's files in R13); the bit-exact reference model and the bench's cases; the full-size RTL of both levels; the
-self-checking testbench, its mutants and its coverage, which CI runs; the four-state reset simulation; constraints by
-mode for both levels; scan stitching and the shift simulation of both levels; `make signoff` through both levels' GDS,
-views and sign-off runs; the tile's sign-off (S23, S25, S26: SIGNOFF PASS); flat timing at the tile boundary at SS
-(M16 with T14). In S27 the top passes lock, design, bench, coverage, size, equivalence, structure, RTL, gate-level
-simulation, mutants, placement, the power grid, LVS, parasitics, corners, crossings, DRC (the
-M7.S.2 markers are gone), exceptions, constraints and SDC; its clocks check failed only on a stale pending row; it meets hold at every corner. In S29 the top (M17)
-meets setup at every corner.
+Closed, in release run R14 unless named:
 
-Open, each in signoff/pending with its figure (runs/mpe_m17.rst, runs/mpe_m16.rst and runs/mpe_m15.rst have the
-causes):
+- The tile, `mpe_tile` (run T16): SIGNOFF PASS in S31, built and judged in one `make signoff` from a clean
+  checkout, with the outline goal of 14,570 um2 held.
+- In S32 the top passes 27 checks: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, crossings,
+  placement, macros, power grid, routing, power, static drop (2.35% on each rail), DRC, LVS, corners, parasitics,
+  clocks (port skew 25.4 ps, clock slew 48.1 ps at TT), SDC, constraints, exceptions, levels (the tile's PASS) and
+  goals (outline 224,793 um2, 410.8 edges per 1000 cycles).
+- `make handoff`: 30 views of both levels copied and read back (LEF and GDS into OpenROAD and KLayout, Liberty and
+  SPEF into OpenSTA with the netlists), and the top's LEF held against the floorplan.
+- The specification (doc/specification.rst, doc/interface.rst) and its review table (doc/design_review.rst); the
+  integration notes (doc/integration.rst); the bit-exact reference model and the bench's cases; the full-size RTL of
+  both levels; the self-checking testbench, its mutants and its coverage, which CI runs; the four-state reset
+  simulation; constraints by mode for both levels; scan stitching and the shift simulation of both levels.
 
-- The top's hold at FF: -0.013 ps on `edge_data[63]` into `u_feeder.in_valid_reg` in S29 (M17); the ECO's hold
-  repair stops at RSZ-0064 on it. Setup is met at every corner.
-- 9 pins over the data slew limit at SS in S29 (none at TT or FF), worst `place33105/A` at 405.6 ps.
-- The tile's hold at FF in R13 (S28, -0.2 ps); fixed on main since 8a8c2a9 (trial E2), not yet in a whole tile run.
-- The top's static drop (VSS 2.52% in S24 on M15): S29's ir check had not ended when this was written, and S27's
-  was stopped; the moved M6 pairs are not yet judged.
-- No release run: R13 was fast-forwarded while it ran and its top sign-off ran only the slack, electrical, clocks
-  and ir checks; runs/signoff.csv still holds S16's figures.
-- Flat timing of M17 with T15: the tile boundary misses setup at SS (-16.6 ps tile to top, -7.4 ps top to tile),
-  and hold at FF is -0.2 ps on the same input path as S29's miss; shift mode was not run.
+Open, each in signoff/pending with its figure (runs/release_r14.rst has the causes and the paths):
+
+- The top's setup at SS: -37.3 ps on 4 endpoints, `g_queue[3].u_queue.write_ready_reg` across the spine and ten
+  levels of the feeder's logic into `u_feeder.queue_valid[7:2]`. M17, from the same RTL and flow, met it; the path
+  moves by tens of ps with the placement. Registering the queues' ready flags at the feeder is the RTL change to try.
+- The top's hold at FF: -13.8 ps (2 endpoints) and -1.0 ps at TT, `edge_valid` into `u_feeder.hunting_reg`. The
+  ECO's hold repair patched none of these endpoints. Commit 2ac58c4 lets `patch_hold` fall back to an HB1xp67 where
+  setup has 45 to 100 ps of room (probe E4: -10.1 to +1.6 ps on M17's like path); it is on main but not in a whole
+  run.
+- 42 pins over the data slew limit at SS, worst 650.8 ps on a net that the top's ECO created: the ECO sizes its new
+  nets without wires and does not judge them again after its reroute. A second ECO round on the wires extracted
+  after the reroute is the fix to write.
+- Flat timing of M18 with T16: setup -66.7 ps at SS from the top into the tiles (`scatter_req_ready`, behind an
+  HB4xp67 that the tile's ECO put on its input against a minimum input delay of 0) and -12.1 ps from the tiles into
+  the top; hold -13.7 ps at FF on the same input as the top's hold miss. Minimum input budgets of the tile derived
+  from what the top delivers are the fix. TT is not timed flat.
 - The engine's rate on batches of very small or of 128-edge groups (DR-2, DR-19).
+No locked limit was found to misstate the requirements, and no item is open against the sign-off command (no 'tool:'
+row).
 
-RTL freeze is declared at commit 5a8e5aa's RTL. Commit 787efa8 changes it after the freeze, citing the flat timing of M13 with T13. Its layout, runs T12 and M12: the tile has 46,210 synthesized cells,
-52,929 placed cells and 8,073.7 um2 of cells on a die of 169.67 x 85.86 um; the top has 32,682 synthesized cells (tiles
-left out), 53,589 placed cells and 8,177.5 um2 of cells on a die of 734.83 x 305.91 um. The outlines are goals from
-here on. An RTL change after the freeze states in its commit the report, review finding or failing test behind it.
+RTL freeze is declared at commit 5a8e5aa's RTL. Commits 787efa8 and d48bedf change it after the freeze, citing the
+flat timing of M13 with T13 and sign-off run S27 with the flat timing of M16 with T14. An RTL change after the freeze
+states in its commit the report, review finding or failing test behind it.
 
 ## Using it
 
@@ -101,7 +107,7 @@ The ASAP7 platform files are read where `$FLOW_HOME/platforms/asap7` installs th
 | `make scan-sim-mpe_tile`, `make scan-sim-mpe` | the scan shift simulation of every chain of a level |
 | `make views-mpe_tile`, `make views-final-mpe_tile` | the tile's abstract LEF and Liberty at SS, TT and FF from its placed or its routed database, each corner in its own session |
 | `make check-targets` | tile utilization, SLVT share of both levels, bus register stages and tile channels; `TARGETS_TOP=` names another top database |
-| `make flat-timing` | both levels' final netlists and parasitics timed flat at every corner and mode |
+| `make flat-timing` | both levels' final netlists and sign-off parasitics timed flat, function and shift mode, at SS (setup) and FF (hold) |
 | `make check-floorplan-mpe`, `make check-floorplan-final` | the floorplan and scan check on the placed or routed levels |
 | `make reset-x` | the four-state reset simulation in Icarus |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model (`--check` compares) |
