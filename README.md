@@ -19,7 +19,7 @@ ends in SIGNOFF OPEN, with 27 checks passed and only slack (setup -37.3 ps at SS
 (42 slew pins) failed, each under its row in signoff/pending. `make signoff` then runs the reset simulation (passed), flat timing (the same files timed beside R14 miss at the tile boundary, so it fails), and the target and floorplan checks (passed on the same files beside R14); its own end was not in when this was written. `make handoff`, which `make signoff` runs
 before the top's sign-off, passed on R14's files (30 views), so the views handed off are those of T16 and M18, with
 the top's misses listed below. runs/signoff.csv holds the figures that R14 recorded (`--record`). CI (`.ci/run` in a
-fresh clone with an empty HOME) passed on 96ac4bb and on 9c5993c, the last commit that changes code.
+fresh clone with an empty HOME) passed on 96ac4bb and on cbb238f, the last commit that changes code.
 
 ## Targets and results
 
@@ -57,8 +57,8 @@ Closed, in release run R14 unless named:
 
 - The tile, `mpe_tile` (run T16): SIGNOFF PASS in S31, built and judged in one `make signoff` from a clean
   checkout, with the outline goal of 14,570 um2 held.
-- In S32 the top passes 27 checks: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, crossings,
-  placement, macros, power grid, routing, power, static drop (2.35% on each rail), DRC, LVS, corners, parasitics,
+- In S32 the top passes 27 checks: lock, design, bench, coverage, mutants, gate-level simulation, size,
+  equivalence, RTL, structure, crossings, placement, macros, power grid, routing, power, static drop (2.35% on each rail), DRC, LVS, corners, parasitics,
   clocks (port skew 25.4 ps, clock slew 48.1 ps at TT), SDC, constraints, exceptions, levels (the tile's PASS) and
   goals (outline 224,793 um2, 410.8 edges per 1000 cycles).
 - `make handoff`: 30 views of both levels copied and read back (LEF and GDS into OpenROAD and KLayout, Liberty and
@@ -83,8 +83,9 @@ Open, each in signoff/pending with its figure (runs/release_r14.rst has the caus
 - Flat timing of M18 with T16: setup -66.7 ps at SS from the top into the tiles (`scatter_req_ready`, behind an
   HB4xp67 that the tile's ECO put on its input against a minimum input delay of 0) and -12.1 ps from the tiles into
   the top; hold -13.7 ps at FF on the same input as the top's hold miss. Minimum input budgets of the tile derived
-  from what the top delivers are the fix. TT is not timed flat.
+  from what the top delivers are the fix to try. TT is not timed flat.
 - The engine's rate on batches of very small or of 128-edge groups (DR-2, DR-19).
+
 No locked limit was found to misstate the requirements, and no item is open against the sign-off command (no 'tool:'
 row).
 
