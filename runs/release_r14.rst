@@ -102,7 +102,8 @@ How R14 ran
    13:54  the top's sign-off S32 starts (-j 14)
    15:17  S32: SIGNOFF OPEN mpe; then make reset-x (pass), make flat-timing, make check-targets and
           make check-floorplan-final
-   15:18  make flat-timing running (its figures below come from the same files, run beside S32)
+   15:43  make flat-timing: FAIL (the figures below); make check-targets: PASS; check-floorplan-final: PASS;
+          make signoff ends with exit 1: "make signoff: flat-timing failed" (both levels' signoff.rc are 0)
 
 Stage times of the tile at 8 threads: synthesis 32 s, placement 295 s, tree 84 s, scan shift simulation 342 s, global
 route 93 s, detailed route 1,487 s, ECO 1,648 s, swaps 106 s, final 85 s, GDS 12 s, three views 38 to 48 s each.
@@ -213,7 +214,9 @@ Flat timing of M18 with T16
 
 ``scripts/flat_timing.tcl`` on the files of S31 and S32 (each level's sign-off netlist and extraction), each mode
 and corner in a session of its own, run beside S32 with its own output folder (``FLAT_OUT``, ``FLAT_MODES``,
-``FLAT_CORNERS``) so that the figures were in before R14's own ``make flat-timing`` ran.
+``FLAT_CORNERS``) so that the figures were in before R14's own ``make flat-timing`` ran. R14's own run, at 15:18 to 15:42, printed the
+same figures: func SS setup -66.7 hold +10.0, func FF setup +166.1 hold -13.7, shift SS setup +5,671.5 hold +10.0,
+shift FF setup +5,776.3 hold -13.7 (ps).
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ Release 1.0 is commit 96ac4bb. Its release run R14 is one `make signoff` in a cl
 empty build folder, started once and not touched (runs/release_r14.rst). The tile, run T16, is signed off: its
 sign-off run S31 ends in **SIGNOFF PASS** (27 checks). The top, run M18, is **not signed off**: its sign-off run S32
 ends in SIGNOFF OPEN, with 27 checks passed and only slack (setup -37.3 ps at SS, hold -13.8 ps at FF) and electrical
-(42 slew pins) failed, each under its row in signoff/pending. `make signoff` then runs the reset simulation (passed), flat timing (the same files timed beside R14 miss at the tile boundary, so it fails), and the target and floorplan checks (passed on the same files beside R14); its own end was not in when this was written. `make handoff`, which `make signoff` runs
+(42 slew pins) failed, each under its row in signoff/pending. `make signoff` then ran the reset simulation (passed), flat timing (failed: -66.7 ps of setup at SS at the tile boundary, -13.7 ps of hold at FF), the target check and the floorplan check (both passed), and ended at 15:43 with exit 1 on flat timing alone. `make handoff`, which `make signoff` runs
 before the top's sign-off, passed on R14's files (30 views), so the views handed off are those of T16 and M18, with
 the top's misses listed below. runs/signoff.csv holds the figures that R14 recorded (`--record`). CI (`.ci/run` in a
 fresh clone with an empty HOME) passed on 96ac4bb and on cbb238f, the last commit that changes code.
