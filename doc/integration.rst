@@ -400,11 +400,12 @@ Reset
 -----
 
 ``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Both are active low, asynchronous at the pins
-and synchronized to their own clock on assertion and on release. At power-up both resets are held low with both
-clocks running for at least four cycles of each clock, and then released. ``compute_reset`` in
-``RING_STATUS`` then reads 1 and is cleared by writing 1 to it. A domain's ports close three to four cycles of its
-clock after its pin falls, and its ready and valid outputs can rise about five cycles after the pin rises. With
-``test_mode`` high the pins reach the logic directly.
+and synchronized to their own clock on assertion and on release. At power-up both resets are held low with both clocks
+running for at least four cycles of each clock, and then released. ``compute_reset`` in ``RING_STATUS`` then reads 1,
+and writing 1 to it clears it once compute registers answer the ring. A domain's ports close three to four cycles of
+its clock after its pin falls. The edges at which they open again after the pin rises, and those at which compute
+registers answer the ring again after a compute reset, are given in doc/interface.rst, Resets. With ``test_mode`` high
+the pins reach the logic directly.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +415,8 @@ clock after its pin falls, and its ready and valid outputs can rise about five c
      - what the ports show
    * - ``rst_n`` alone
      - ``edge_ready``, ``node_req_ready`` and ``node_rsp_valid`` are low, and a running layer is lost. The ring keeps
-       forwarding, and ring accesses to compute registers get error answers until about 31 ``clk`` and three
-       ``ring_clk`` cycles after the reset ends. ``compute_reset`` is set.
+       forwarding, and ring accesses to compute registers get error answers until shortly after the reset ends.
+       ``compute_reset`` is set.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` is low and a frame in progress is lost without an answer. A running layer completes. After
        the reset, accesses to compute registers wait about three ``ring_clk`` cycles and are then answered.
@@ -428,7 +429,7 @@ Register ring
 The ring master must keep at most one access outstanding on the whole ring, and send the next request only after the
 answer to the previous one has returned. A request that reaches a node still working on an earlier one is dropped
 without an answer. Each node forwards a frame one ``ring_clk`` cycle after it arrives, and the first beat after a ring
-reset starts a frame. After ``ring_rst_n`` rises, a node takes beats from the fourth rising edge of ``ring_clk`` on.
+reset starts a frame. After ``ring_rst_n`` rises, a node takes beats from the fifth rising edge of ``ring_clk`` on.
 The frame and the registers are defined in doc/interface.rst, Register ring.
 
 Edge stream
@@ -483,7 +484,8 @@ Throughput
 
 Eight tiles retire at most 421 edges per 1000 ``clk`` cycles, and the requirement is 400. The rate holds on the
 workload, whose groups have 8 to 25 edges. A group of more than about 64 edges no longer fits behind the one its tile
-is working on, and groups of fewer than about eight edges are limited by the flush of their messages.
+is working on, and groups of fewer than about eight edges are limited by the flush of their messages. The batches
+are built as doc/specification.rst, Throughput, describes.
 
 .. list-table:: Measured rates, batches of 512 atoms, bench on the RTL
    :header-rows: 1
@@ -532,7 +534,7 @@ R14):
      - Run M18 with T16: setup -66.7 ps from the top into the tiles and -12.1 ps from the tiles into the top at SS;
        hold -13.7 ps at FF on ``edge_valid``. TT is not timed flat.
    * - rate on other batches
-     - 379 to 397 edges per 1000 cycles with 64- and 128-edge groups and 283 with one-edge groups, against 400
+     - 379.3 to 396.9 edges per 1000 cycles with 64- and 128-edge groups and 283.7 with one-edge groups, against 400
        (doc/design_review.rst, DR-2 and DR-19).
    * - SRAM layouts
      - The kit's SRAM models have no layout, so their cells in the GDS are empty, and their timing views are typical

@@ -293,10 +293,11 @@ the half. The feature words of an atom are:
    * - 3
      - vector message m1[c], z component
 
-Every read gets exactly one response, in request order, on ``node_rsp_*``. Writes get no response. The response data
-is held until ``node_rsp_ready``. The latency is not fixed, and requests may be sent back to back; the port lowers
-``node_req_ready`` when its response buffer would overflow. A response is valid four cycles after its request is
-accepted at the earliest, and with ``node_rsp_ready`` held high the port accepts a read in every cycle.
+Every read gets exactly one response, in request order, on ``node_rsp_*``, unless a compute reset intervenes (see
+Resets). Writes get no response. The response data is held until ``node_rsp_ready``. The latency is not fixed, and
+requests may be sent back to back; the port lowers ``node_req_ready`` when its response buffer would overflow. A
+response is valid four cycles after its request is accepted at the earliest, and with ``node_rsp_ready`` held high the
+port accepts a read in every cycle.
 
 ``node_req_ready`` is low while a layer runs (``busy`` = 1), from the cycle in which the layer start takes effect
 until ``busy`` falls, and while the compute domain is in reset. A request accepted before the start takes effect is
@@ -314,9 +315,9 @@ of reset gets exactly one answer, with data or with an error.
 
 A frame is two beats, each marked by ``ring_in_valid``. They are sent on consecutive ``ring_clk`` cycles, though the
 node pairs beats by counting them and so tolerates a gap. The count starts at the ring reset, so the first beat after
-a ring reset starts a frame. After ``ring_rst_n`` rises, the node takes beats from the fourth rising edge of
-``ring_clk`` on, and ignores a beat at an earlier edge. A request that arrives while the node still works on an earlier one breaks the
-one-outstanding rule, and is dropped without an answer.
+a ring reset starts a frame. After ``ring_rst_n`` rises, the node takes beats from the fifth rising edge of
+``ring_clk`` on, and ignores a beat at an earlier edge. A request that arrives while the node still works on an
+earlier one breaks the one-outstanding rule, and is dropped without an answer.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -333,7 +334,7 @@ one-outstanding rule, and is dropped without an answer.
      - in a request, 1 for a write; in an answer, 1 for an error
    * - 29:24
      - hops
-     - in a request, the number of nodes to pass before the addressed one
+     - in a request, the number of nodes to pass before the addressed one, and 0 in an answer
    * - 23:12
      - reserved
      - sent as 0; an answer carries 0
@@ -372,7 +373,8 @@ Addresses are word addresses. Access to an address not in the table gets an erro
      - ``RING_STATUS``
      - R/W1C
      - ring
-     - bit 0 ``compute_reset``: set when the compute domain is reset, cleared by a write with bit 0 set
+     - bit 0 ``compute_reset``: set by a compute reset and held set until compute registers answer again (see
+       Resets), then cleared by a write with bit 0 set
    * - 0x010
      - ``CONTROL``
      - R/W
@@ -416,15 +418,15 @@ Addresses are word addresses. Access to an address not in the table gets an erro
      - compute
      - coefficient memory, word (address - 0x100) / 2, bits 31:0 at even and bits 63:32 at odd addresses
 
-A write to a read-only register has no effect and gets a normal answer. Unwritten bits of a register read as 0, and bits outside the listed fields are written as 0 and read as 0. Compute
-registers reset to 0 on a compute reset. ``IDENT`` and ``RING_STATUS`` are in the ring domain and answer whatever the
-state of the compute domain.
+A write to a read-only register has no effect and gets a normal answer. Unwritten bits of a register read as 0, and
+bits outside the listed fields are ignored by a write and read as 0. Compute registers reset to 0 on a compute reset.
+``IDENT`` and ``RING_STATUS`` are in the ring domain and answer whatever the state of the compute domain.
 
-A write to an even ``COEFF`` address holds its data in a staging register. A write to an odd address writes the
-64-bit word made of its data and the staging register to the memory. A read of either half reads the memory word.
-The coefficient memory holds 128 words. The engine uses words 0 to 63: layer L (0 for layer 1, 1 for layer 2),
-path p and channel c are at word 32L + 8p + c, with term k (0 to 5) in byte k and bytes 6 and 7 unused. Paths are
-numbered 0 for 0x0 to 0, 1 for 1x1 to 0, 2 for 0x1 to 1 and 3 for 1x0 to 1.
+A write to an even ``COEFF`` address holds its data in a staging register, which is a compute register. A write to an
+odd address writes the 64-bit word made of its data and the staging register to the memory. A read of either half
+reads the memory word. The coefficient memory holds 128 words. The engine uses words 0 to 63: layer L (0 for layer 1,
+1 for layer 2), path p and channel c are at word 32L + 8p + c, with term k (0 to 5) in byte k and bytes 6 and 7
+unused. Paths are numbered 0 for 0x0 to 0, 1 for 1x1 to 0, 2 for 0x1 to 1 and 3 for 1x0 to 1.
 
 Layer operation
 ---------------
@@ -459,7 +461,7 @@ or a compute reset clears ``done``. Bit 4 of ``CONTROL`` is stored only by a wri
    * - abort before the count is reached
      - ``err_abort``
      - the open group is closed and its message written; no further beat is accepted
-   * - abort while the message words are cleared
+   * - abort while the message words are cleared, with an edge count above 0
      - ``err_abort``
      - the clear and the coefficient broadcast finish, then the layer ends with no beat accepted
    * - abort while the engine waits for the first-marked beat
@@ -468,7 +470,7 @@ or a compute reset clears ``done``. Bit 4 of ``CONTROL`` is stored only by a wri
    * - abort after beat 0 of an edge and before its beat 1
      - ``err_abort``
      - the half edge is discarded and not counted; the open group is closed
-   * - abort once the count is reached
+   * - abort once the count is reached, or in a layer with an edge count of 0
      - as for the count
      - no effect, since the layer is already ending
    * - an edge dropped for range or order
@@ -493,6 +495,8 @@ Register accesses during a layer
      - stored; takes effect at the next start
    * - start
      - error answer, no effect
+   * - start and abort in one write
+     - error answer, no effect, so the layer goes on
    * - abort
      - normal answer; ends the layer as in the table above
    * - any ``COEFF`` access
@@ -509,9 +513,12 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and are synchronized to their clocks on assertion and on
 release. A domain's ports close at the first edge of its clock at which the synchronized reset is seen, three to four
-clock cycles after the pin falls, and its logic is reset from the next edge. After the pin rises, ready and valid
-outputs can rise about five cycles later. A reset pulse must last at least four
-cycles of its own clock. In ``test_mode`` the pins reach the logic directly.
+clock cycles after the pin falls, and its logic is reset from the next edge. After the pin rises, the ports open at
+the fifth rising edge of the domain's clock, counting the first edge after the pin as the first. ``node_req_ready``
+rises at that edge when no layer runs, so the first transfer on a compute port completes at the sixth edge.
+``ring_out_valid`` can rise at the fifth edge of ``ring_clk``, the first at which the ring node takes a beat (see
+Register ring). A pin that rises within a setup time of an edge can take effect one edge later. A reset pulse must
+last at least four cycles of its own clock. In ``test_mode`` the pins reach the logic directly.
 
 While a domain is in reset, its ports accept and present nothing: ``edge_ready``, ``node_req_ready`` and
 ``node_rsp_valid`` are low during a compute reset, and ``ring_out_valid`` is low during a ring reset. No transfer
@@ -529,15 +536,20 @@ completes at an edge at which the synchronized reset is active.
        in ``RING_STATUS``. A ring access that had not reached the compute registers before the reset gets an error answer,
        and a start that had not yet taken effect never does. A read that was done just before the reset may still
        be answered normally, with the value read before the reset. A ``COEFF`` write that gets an error answer
-       leaves the word either as it was or as written, never a mix. Ring accesses to compute registers get error answers until the ring domain has seen the reset end, which is
-about 31 ``clk`` cycles and three ``ring_clk`` cycles after the compute domain leaves reset.
+       leaves the word either as it was or as written, never a mix. A read on the node-update port whose response
+       has not been taken when the ports close gets none. Counting the rising edges of ``clk`` after ``rst_n``
+       rises, a ring access to a compute register whose second beat arrives up to the second ``ring_clk`` edge after
+       the 36th ``clk`` edge gets an error answer, and one whose second beat arrives from the third ``ring_clk`` edge
+       after it on is answered normally.
    * - ring reset alone
      - Clears the ring node and ``RING_STATUS``. A running layer completes and sets ``done`` or its error bits, since
-       the compute domain holds its own copy of the configuration. A frame in progress is lost and gets no answer. Accesses to compute registers just after the ring domain leaves
-reset wait about three ``ring_clk`` cycles for the compute half to leave reset, and are then answered normally.
+       the compute domain holds its own copy of the configuration. A frame in progress is lost and gets no answer.
+       Accesses to compute registers just after the ring domain leaves reset wait about three ``ring_clk`` cycles for
+       the compute half to leave reset, and are then answered normally.
    * - both
      - Both of the above. When the two resets overlap, as at power-up, ``compute_reset`` reads 1 after both have
-       ended.
+       ended. When ``ring_rst_n`` falls less than 36 ``clk`` and three ``ring_clk`` cycles after ``rst_n`` rises,
+       ``compute_reset`` may read either value.
 
 A reset of either domain also resets both halves of the crossing between the ring and the compute domain, and holds
 them in reset until the other domain has seen the reset. A short reset of one domain is therefore never missed by the

@@ -154,32 +154,56 @@ that one tile until D - 128 of its edges are read, so the engine runs at one til
 about 19 (D - 128) cycles.
 
 The flush writes a group's four message words one after another through the scatter crossbar, which takes about 27
-cycles a group. With groups of fewer than about eight edges the flush, not the lanes, sets a tile's rate. The measured
-rates on the RTL (bench runs named in designs/mpe.json) are:
+cycles a group. With groups of fewer than about eight edges the flush, not the lanes, sets a tile's rate.
 
-.. list-table::
+The workload that measures the rate is a batch of 512 atoms and 8,192 edges for each of the two layers. Each layer has
+its own graph. The 512 receiver degrees are drawn uniformly from 8 to 24, and with S their sum, receivers 0, 1, and so
+on each lose one edge (S above 8,192) or gain one (S below 8,192) until the sum is 8,192, so no receiver has more than
+25 edges. Senders within a group are distinct and never the receiver, distances are uniform over the whole range, and
+both shifts are 15. The figure ``edges_per_kcycle`` is the number of edges in both layers, times 1000, over the sum of
+the two layers' cycles from the first edge beat accepted to the last message word written.
+
+The bench measures the rate on the RTL for the workload and for three other batches of 512 atoms. They are built as
+the workload is, with the receivers and group sizes of the table, and the source holds ``edge_valid`` high throughout.
+Each rate is taken as the workload's, over every layer of the batch.
+
+.. list-table:: Measured rates, sign-off runs S31 and S32
    :header-rows: 1
-   :widths: 60 40
+   :widths: 22 10 34 14 8 12
 
-   * - batch of 512 atoms
+   * - batch
+     - layers
+     - receivers
+     - edges a layer
+     - shifts
      - edges per 1000 cycles
-   * - workload, degrees 8 to 24
-     - 410.7
+   * - workload
+     - 2
+     - all 512, 8 to 25 edges each
+     - 8,192
+     - 15
+     - 410.8
    * - 64-edge groups
+     - 1
+     - 128, drawn at random
+     - 8,192
+     - 15
      - 396.9
    * - 128-edge groups
+     - 1
+     - 64, drawn at random
+     - 8,192
+     - 15
      - 379.3
    * - one edge a group
-     - 283.3
+     - 2
+     - all 512, then the 256 even ones
+     - 512, 256
+     - 14
+     - 283.7
 
-Only the workload meets 400. The shortfall on small and on 128-edge groups is an open item of the design
-(doc/design_review.rst, DR-2 and DR-19).
-
-The workload that measures the rate is a batch of 512 atoms and 8,192 edges for each of the two layers. Each layer has its own graph. The 512 receiver degrees are drawn uniformly from 8 to 24, and with S their sum,
-receivers 0, 1, and so on each lose one edge (S above 8,192) or gain one (S below 8,192) until the sum is 8,192, so no
-receiver has more than 25 edges. Senders within a group are distinct and never the receiver, distances are uniform
-over the whole range, and both shifts are 15. The figure ``edges_per_kcycle`` is the number of edges in both layers,
-times 1000, over the sum of the two layers' cycles from the first edge beat accepted to the last message word written.
+Of these batches, only the workload meets 400. The shortfall on one-edge, 64-edge and 128-edge groups is an open item
+of the design (doc/design_review.rst, DR-2 and DR-19).
 
 Structure
 ---------
@@ -251,6 +275,75 @@ Structure
    * - ``mpe_sram_*``, ``mpe_clock_gate``, ``mpe_sync``, ``mpe_reset_sync``
      - both
      - wrappers of the SRAM macros, the clock gate and the synchronizers
+
+Tile ports
+~~~~~~~~~~
+
+``mpe_tile`` is handed off as a block of its own. All its ports but ``clk`` are synchronous to ``clk``, and every
+valid/ready pair transfers as on the engine's ports (doc/interface.rst, Ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - port
+     - dir
+     - function
+   * - ``clk``
+     - in
+     - compute clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low, registered once inside, driven by the top's synchronized ``rst_n``
+   * - ``bcast_in[255:0]``, ``bcast_out[255:0]``
+     - in, out
+     - one row of the position bus, through one register with no reset and no enable
+   * - ``edge_valid``, ``edge_data[63:0]``, ``edge_ready``
+     - in, in, out
+     - edge beats from the tile's queue
+   * - ``gather_req_valid``, ``gather_req_sender[8:0]``, ``gather_req_ready``
+     - out, out, in
+     - feature request for the sender of an edge
+   * - ``gather_rsp_valid[3:0]``, ``gather_rsp_data[255:0]``
+     - in
+     - feature word j of the requested sender at bits 64j+63:64j, marked by bit j of the valid
+   * - ``scatter_req_valid``, ``scatter_req_addr[10:0]``, ``scatter_req_data[127:0]``, ``scatter_req_ready``
+     - out, out, out, in
+     - message word write
+   * - ``coeff_valid``, ``coeff_addr[4:0]``, ``coeff_data[47:0]``
+     - in
+     - coefficient word write
+   * - ``ctrl_start``
+     - in
+     - layer start, high for one cycle
+   * - ``ctrl_weight_shift[4:0]``, ``ctrl_message_shift[4:0]``
+     - in
+     - the layer's shifts, taken in the cycle of ``ctrl_start``
+   * - ``ctrl_idle``
+     - out
+     - high, from a register, while the tile holds no work
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, out
+     - scan shift enable and two chains, which scan insertion builds (the RTL ties ``scan_out`` low)
+
+The edge beats have the engine's format with three changes made by the feeder. Bit 18 of beat 0 marks the edge that
+closes a group, which is the last edge of a group or the edge that reaches the edge count. Bit 19 of beat 0 marks a
+kill edge, which stands for a dropped edge or an abort that closes the open group, carries that group's receiver, and
+adds nothing. The tile reads only the receiver, sender, bits 18 and 19 and the distance of beat 0 and bits 47:0 of
+beat 1, and it tells the two beats apart by their order alone. ``edge_ready`` comes from a register.
+
+The tile sends one gather request for each edge that is not a kill edge, and at most one is outstanding. Each of the
+four response words comes once for each request, on its own lane, in any cycle and at any latency, and has no ready.
+A latency above 17 cycles from the request's transfer to the last word delays the tile.
+
+A closed group gives four scatter writes, of message words 0 to 3 in that order, at address 4 x receiver + word and
+in the word layout of the node-update port (doc/interface.rst, Node-update port). The tile holds each write until it
+is accepted.
+
+The coefficient port writes word 8p + c of the running layer (path p, channel c) at ``coeff_addr``, with term k in
+byte k of ``coeff_data``. All 32 words are written before ``ctrl_start`` and are not changed during the layer.
+``ctrl_start`` clears the tile's open group and half edge, and is given only while ``ctrl_idle`` is high and in a
+cycle with no beat transfer. The tile keeps the shifts that it took at the start until the next start.
 
 Memories
 ~~~~~~~~

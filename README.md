@@ -33,7 +33,7 @@ figure is from that run (runs/runs.rst).
 | compute clock, top | 938 ps | setup -37.3 ps at SS (4 endpoints: `g_queue[3].u_queue.write_ready_reg` into `u_feeder.queue_valid`) (miss); hold -13.8 ps at FF and -1.0 ps at TT (`edge_valid` into `u_feeder.hunting_reg`) (miss). M17 of R13 had met setup at every corner (S29) | sign-off run S32 (M18) |
 | routing | no overflow, no DRC | both levels: no overflow in global route, 0 router violations after the ECOs; routing, LVS and DRC pass (DRC on the windows that the sign-off command samples) | S31, S32 |
 | throughput | at least 400 edges per 1000 cycles on the workload | 410.8, and 410.7 after a failed batch | bench `test=workload`, `test=after_errors` in S32 |
-| throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.7 (one edge a group) | bench in S31; DR-2, DR-19 open |
+| throughput, other batches | not a requirement | 396.9 (64-edge groups), 379.3 (128-edge), 283.7 (one edge a group), batches as in doc/specification.rst, Throughput | bench in S31; DR-2, DR-19 open |
 | bit-exact messages | every word against the model | all bench runs pass on the RTL and on both levels' netlists | S31, S32 (bench, gatesim) |
 | coverage | 90% of lines and branches | passes on both levels | S31, S32 |
 | scan shift | 100 MHz, full scan, chains by domain | 2 tile chains and 17 top chains pass the shift simulation; all 9,340 top flops on 17 chains | scan shift simulation stages of T16 and M18; `make check-floorplan-final` in R14 |
@@ -84,7 +84,7 @@ Open, each in signoff/pending with its figure (runs/release_r14.rst has the caus
   HB4xp67 that the tile's ECO put on its input against a minimum input delay of 0) and -12.1 ps from the tiles into
   the top; hold -13.7 ps at FF on the same input as the top's hold miss. Minimum input budgets of the tile derived
   from what the top delivers are the fix to try. TT is not timed flat.
-- The engine's rate on batches of very small or of 128-edge groups (DR-2, DR-19).
+- The engine's rate on the bench's batches of one-edge, 64-edge and 128-edge groups (DR-2, DR-19).
 
 No locked limit was found to misstate the requirements, and no item is open against the sign-off command (no 'tool:'
 row).
