@@ -48,6 +48,7 @@ step model_tests python3 model/test_model.py
 step model_cases python3 model/gen_cases.py --check
 step lint_tile lint_tile
 step reset_x make reset-x
+step make_order python3 tests/make/order.py
 
 function_checks &
 flow_checks &
@@ -55,9 +56,9 @@ wait
 
 passed=$(grep -l '^passed' "$out"/result/* | wc -l)
 failed=$(grep -l '^failed' "$out"/result/* | wc -l)
-if [[ $((passed + failed)) -ne 11 ]]; then
-  echo "ci: $((passed + failed)) of 11 steps reported a result"
-  failed=$((11 - passed))
+if [[ $((passed + failed)) -ne 12 ]]; then
+  echo "ci: $((passed + failed)) of 12 steps reported a result"
+  failed=$((12 - passed))
 fi
 echo "ci: failed steps: $(grep -l '^failed' "$out"/result/* | xargs -r -n1 basename | tr '\n' ' ')"
 echo "$passed passed, $failed failed"

@@ -16,6 +16,7 @@ fail() {
   exit 1
 }
 
+# the time of a stage's stamp; it runs in a subshell, so each caller exits when it fails
 stamp_time() {
   [[ -s build/$1/stamp/$2 ]] || fail "$1: stage $2 has not been built"
   stat -c %Y "build/$1/stamp/$2"
@@ -24,12 +25,14 @@ stamp_time() {
 # what each level's stages left
 for level in "${levels[@]}"; do
   build=build/$level
-  final=$(stamp_time "$level" final)
+  final=$(stamp_time "$level" final) || exit 1
   for stage in gds views_final_ss views_final_tt views_final_ff; do
-    (($(stamp_time "$level" "$stage") >= final)) || fail "$level: stage $stage is older than the final stage"
+    time=$(stamp_time "$level" "$stage") || exit 1
+    ((time >= final)) || fail "$level: stage $stage is older than the final stage"
   done
-  (($(stamp_time "$level" scan_sim) >= $(stamp_time "$level" scan))) ||
-    fail "$level: the scan shift simulation is older than the scan stage"
+  scan=$(stamp_time "$level" scan) || exit 1
+  scan_sim=$(stamp_time "$level" scan_sim) || exit 1
+  ((scan_sim >= scan)) || fail "$level: the scan shift simulation is older than the scan stage"
 
   sources=("$build/final.odb" "$build/final.gds" "$build/final.v" "$build/final.spef" "$build/$level.lef"
     "$build/views_func.sdc" "$build/scan_sim/netlist.v" "$build/scan_sim/sim.log" "$build/report/scan_chains.txt"
