@@ -17,8 +17,12 @@ Views
 -----
 
 ``make handoff`` copies the views from the final databases of the routed run in build/ to build/handoff, one folder
-per level, and reads each one back. It runs no stage of the flow, and it fails when a view is missing, older than the
-final database it should come from, or fails its read-back. The checks are logged in build/handoff/check, and
+per level, and reads each one back. It runs no stage of the flow, and it fails when a view or a stage's stamp is
+missing, older than the final database or stage it should come from, or fails its read-back. Under ``make signoff``,
+make builds every stage that the hand-off copies from before it runs: the GDS, the views and the scan shift simulation
+of both levels. CI checks that order (tests/make/order.py). Age is judged by file dates: a stage that runs again with
+unchanged inputs, after a failure say, leaves the stages after it up to date but older, and the hand-off then fails
+until their stamps in build/LEVEL/stamp are removed. The checks are logged in build/handoff/check, and
 build/handoff/SHA256SUMS lists every file.
 
 .. list-table::

@@ -101,9 +101,9 @@ The ASAP7 platform files are read where `$FLOW_HOME/platforms/asap7` installs th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lint at every `LANES` from 16 to 20, the reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile through placement, the top through its power grid, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command: model tests, lint at every `LANES` from 16 to 20, the reset simulation, the order of `make signoff`'s stages before the hand-off (tests/make/order.py), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile through placement, the top through its power grid, `signoff run --early` on both levels, and the floorplan check |
 | `make signoff` | every level from synthesis to GDS, the hand-off views, `signoff run` on both levels, then the reset simulation, flat timing and the target and floorplan checks |
-| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF with their hold views, netlists, scan netlists, SPEF and SDC, copied to build/handoff and each read back; runs no stage |
+| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF with their hold views, netlists, scan netlists, SPEF and SDC, copied to build/handoff and each read back; runs no stage, but under `make signoff` waits for every stage that it copies from |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a level (`mpe_tile` or `mpe`) through that stage, each stage rebuilt only when its inputs' content changed |
 | `make scan-sim-mpe_tile`, `make scan-sim-mpe` | the scan shift simulation of every chain of a level |
 | `make views-mpe_tile`, `make views-final-mpe_tile` | the tile's abstract LEF and Liberty at SS, TT and FF from its placed or its routed database, each corner in its own session |
