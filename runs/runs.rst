@@ -808,9 +808,42 @@ cells, taps, tree and repair buffers included, fill left out.
      - 0
      - 58,441
      - 8,952
+   * - T17
+     - mpe_tile
+     - 787efa8
+     - R15 (074355a): flow's final report, port delays against each corner's mean
+     - +46.8
+     - 0
+     - +7.7 FF
+     - 0
+     - 0
+     - 52,994
+     - 8,089
+   * - S33
+     - mpe_tile
+     - 787efa8
+     - sign-off of T17 in R15: SIGNOFF PASS, 27 passed
+     - +54.7
+     - 0
+     - +7.7 FF
+     - 0
+     - 0
+     - 52,994
+     - 8,089
+   * - M19
+     - mpe
+     - d48bedf, tile views of T17
+     - R15 (074355a): flow's final report, port delays against each corner's mean; not signed off (S34 did not finish)
+     - -21.2
+     - -104.0
+     - -20.5 FF
+     - 0
+     - 0
+     - 58,384
+     - 8,945
 
 Records: tile_place.rst (T1 to T3), mpe_place.rst (M1 and M2), tile_backend.rst (T4), tile_route.rst (T5 to T10, S1 to
-S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27), mpe_m17.rst (R13: T15, S28, M17, S29; trials E1 and E2), release_r14.rst (R14: T16, S31, M18, S32; S30; trials E3 and E4). T4's slack is from global route
+S4 and S6 to S8), mpe_route.rst (M3 to M6, S5), mpe_eco.rst (M7, S9, M8, S10 and S11), mpe_m9.rst (M9 and S12), mpe_m10.rst (M10), mpe_m11.rst (T11, S13, M11 and S14), mpe_m12.rst (T12, S15, S17, M12 and S16), mpe_m13.rst (T13, S18, M13, S19, S20 and M14), mpe_m15.rst (S21, T14, S22, S23, M15 and S24), mpe_m16.rst (S25, S26, M16 and S27), mpe_m17.rst (R13: T15, S28, M17, S29; trials E1 and E2), release_r14.rst (R14: T16, S31, M18, S32; S30; trials E3 and E4), release_r15.rst (R15: T17, S33, M19). T4's slack is from global route
 with estimated parasitics, clocks propagated. From T5 on, slack is from extracted parasitics (sign-off runs: the sign-
 off command's own extraction), and hold is given at the corner that binds. Tree-stage figures of the top use placement
 parasitics.

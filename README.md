@@ -19,7 +19,14 @@ ends in SIGNOFF OPEN, with 27 checks passed and only slack (setup -37.3 ps at SS
 (42 slew pins) failed, each under its row in signoff/pending. `make signoff` then ran the reset simulation (passed), flat timing (failed: -66.7 ps of setup at SS at the tile boundary, -13.7 ps of hold at FF), the target check and the floorplan check (both passed), and ended at 15:43 with exit 1 on flat timing alone. `make handoff`, which `make signoff` runs
 before the top's sign-off, passed on R14's files (30 views), so the views handed off are those of T16 and M18, with
 the top's misses listed below. runs/signoff.csv holds the figures that R14 recorded (`--record`). CI (`.ci/run` in a
-fresh clone with an empty HOME) passed on 96ac4bb and on cbb238f, the last commit that changes code.
+fresh clone with an empty HOME) passed on 074355a, the last commit that changes code, with 12 of 12 steps.
+
+`make signoff` in a clean checkout of a63b1b6 stopped at the hand-off, before the top's sign-off: the hand-off did not
+wait for the scan shift simulation stages, whose stamps it reads, and with `make -j2` the top's had not yet run. From
+074355a on, the hand-off waits for them, and CI checks that order (tests/make/order.py). Release run R15, one
+`make signoff` in a clean clone of 074355a (runs/release_r15.rst), signed off the tile (T17, sign-off run S33:
+SIGNOFF PASS) and built the top (M19) to its views; its hand-off then passed and the top's sign-off S34 started, but
+R15 was stopped before S34 had a result. The figures below are therefore still R14's.
 
 ## Targets and results
 
@@ -75,8 +82,8 @@ Open, each in signoff/pending with its figure (runs/release_r14.rst has the caus
   moves by tens of ps with the placement. Registering the queues' ready flags at the feeder is the RTL change to try.
 - The top's hold at FF: -13.8 ps (2 endpoints) and -1.0 ps at TT, `edge_valid` into `u_feeder.hunting_reg`. The
   ECO's hold repair patched none of these endpoints. Commit 2ac58c4 lets `patch_hold` fall back to an HB1xp67 where
-  setup has 45 to 100 ps of room (probe E4: -10.1 to +1.6 ps on M17's like path); it is on main but not in a whole
-  run.
+  setup has 45 to 100 ps of room (probe E4: -10.1 to +1.6 ps on M17's like path); R15 builds with it, but its top
+  had not reached sign-off (runs/release_r15.rst).
 - 42 pins over the data slew limit at SS, worst 650.8 ps on a net that the top's ECO created: the ECO sizes its new
   nets without wires and does not judge them again after its reroute. A second ECO round on the wires extracted
   after the reroute is the fix to write.
@@ -85,6 +92,12 @@ Open, each in signoff/pending with its figure (runs/release_r14.rst has the caus
   the top; hold -13.7 ps at FF on the same input as the top's hold miss. Minimum input budgets of the tile derived
   from what the top delivers are the fix to try. TT is not timed flat.
 - The engine's rate on the bench's batches of one-edge, 64-edge and 128-edge groups (DR-2, DR-19).
+- The hand-off judges a view's age by file dates: a stage that runs again with unchanged inputs, after a failure
+  say, leaves the stages after it up to date but older, and `make handoff` then fails until their stamps are removed
+  (doc/integration.rst, Views).
+- A whole `make signoff` from a clean checkout has not run to its end on commit 074355a or later: R15 passed the hand-off, and its top's sign-off S34 and the checks after it have no result
+  (runs/release_r15.rst). M19's own final report misses setup (-21.2 ps at SS) and hold (-20.5 ps at FF).
+
 
 No locked limit was found to misstate the requirements, and no item is open against the sign-off command (no 'tool:'
 row).
