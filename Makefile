@@ -111,7 +111,7 @@ signoff: signoff-mpe_tile signoff-mpe
 # The hand-off copies both levels' views from the routed run in build/ to build/handoff and reads
 # each one back; it runs no stage. Under make signoff every stage that it copies from is built
 # first (GDS, views and scan shift simulation of both levels), since the top's sign-off waits on
-# the hand-off; tests/make/order.sh checks that order.
+# the hand-off; tests/make/order.py checks that order.
 ifneq ($(filter signoff signoff-mpe,$(MAKECMDGOALS)),)
 handoff: gds-mpe_tile views-final-mpe_tile scan-sim-mpe_tile gds-mpe views-final-mpe scan-sim-mpe
 endif
